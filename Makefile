@@ -10,6 +10,7 @@ KIT := build/kit
 OPENROAD := openroad -threads 4 -no_init -exit
 YOSYS := yosys
 KLAYOUT := klayout -zz
+PYTHON_EXE ?= python3
 
 # Timing-driven global placement spends 10 to 30 minutes in the resizer at this size. The CI run
 # only checks constraints, macros, supplies and scan after global placement, so it turns it off.
@@ -36,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn gplace place picture check ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn gplace place cts grt route final picture check ci-flow clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -44,6 +45,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 gplace: $(BUILD)/3_gplace.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png
 picture: $(BUILD)/3_place.png
 
 # KIT
@@ -106,6 +111,55 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place.hash
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.py
 	$(KLAYOUT) -rd def_file=$(BUILD)/3_place.def -rd png_file=$@ -rd width=1600 -rd height=860 -r flow/picture.py
 
+# CLOCK TREE
+ROUTE_INPUTS := flow/settings.tcl flow/settings_route.tcl flow/corners.tcl flow/check_supplies.tcl constraints/func.sdc
+
+$(BUILD)/stamps/cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log | (grep -E '^cts|Error' || true)
+
+# GLOBAL ROUTE
+$(BUILD)/stamps/grt.hash: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/grt.tcl $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/5_grt.odb: $(BUILD)/stamps/grt.hash
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/5_grt.log | (grep -E '^grt|Error' || true)
+
+# DETAILED ROUTE
+# The router runs on eight threads, the other stages on four.
+$(BUILD)/stamps/route.hash: $(BUILD)/5_grt.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route.hash
+	openroad -threads 8 -no_init -exit flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log | (grep -E '^route|Error' || true)
+
+# FILL, FINAL DATABASE AND GDS
+$(BUILD)/stamps/final.hash: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final.hash
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log | (grep -E '^final|Error' || true)
+
+# The layer technology names its LEFs relative to the DEF's folder, or the GDS loses its vias.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef \
+	  $(ASAP7)/lef/fakeram_256x128.lef --reference-dir $(BUILD) --map-files
+
+# The SRAMs have no layout, so their cells stay empty in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -rd design_name=fmm_engine -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.py
+	$(KLAYOUT) -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -rd width=1600 -rd height=860 -r flow/picture.py
+
 # CHECKS
 # Each mode's constraints are read on the placed design, and the floorplan and scan rules are
 # checked on it.
@@ -119,6 +173,22 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include flow/sim.mk
+
+# SIGN-OFF
+# Every result from synthesis to GDS, then the sign-off command and the own scripts. It takes
+# hours, so it stays out of CI. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) final VARIANT=$(VARIANT)
+	status=0; \
+	signoff run signoff/fmm_engine.toml -D variant=$(VARIANT) --record --out build/signoff/$(VARIANT) \
+	  2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) own-checks VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) scan-sim VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) four-state VARIANT=$(VARIANT) || status=1; \
+	exit $$status
 
 # CI
 # The test command: model checks, the bench and mutants through signoff, the flow through

@@ -38,8 +38,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays break the deck's cut spacing above M6, so the cut pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Default via arrays break the deck's cut spacing above M6 (V6 cuts 34 nm apart against 45), so
+# the cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

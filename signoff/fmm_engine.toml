@@ -5,11 +5,62 @@ patience = 4
 
 [vars]
 variant = "base"
+stage = "6_final"                        # an earlier database, for the logic checks while routing
 
 [files]
 synth = "build/$variant/1_synth.v"
-odb = "build/$variant/6_final.odb"
+odb = "build/$variant/$stage.odb"
 gds = "build/$variant/6_final.gds"
+
+[power]
+# Feed points on the M9 straps at a 40 um pitch for each rail, printed by flow/power_sources.tcl
+# from the base power grid.
+sources.VDD = [
+  ["M9", 19.560, 22.160],
+  ["M9", 19.560, 62.160],
+  ["M9", 19.560, 102.160],
+  ["M9", 62.160, 22.160],
+  ["M9", 62.160, 62.160],
+  ["M9", 62.160, 102.160],
+  ["M9", 104.560, 22.160],
+  ["M9", 104.560, 62.160],
+  ["M9", 104.560, 102.160],
+  ["M9", 138.360, 22.160],
+  ["M9", 138.360, 62.160],
+  ["M9", 138.360, 102.160],
+  ["M9", 181.560, 22.160],
+  ["M9", 181.560, 62.160],
+  ["M9", 181.560, 102.160],
+  ["M9", 223.360, 22.160],
+  ["M9", 223.360, 62.160],
+  ["M9", 223.360, 102.160],
+  ["M9", 257.160, 22.160],
+  ["M9", 257.160, 62.160],
+  ["M9", 257.160, 102.160],
+]
+sources.VSS = [
+  ["M9", 25.760, 22.160],
+  ["M9", 25.760, 62.160],
+  ["M9", 25.760, 102.160],
+  ["M9", 59.560, 22.160],
+  ["M9", 59.560, 62.160],
+  ["M9", 59.560, 102.160],
+  ["M9", 102.160, 22.160],
+  ["M9", 102.160, 62.160],
+  ["M9", 102.160, 102.160],
+  ["M9", 144.560, 22.160],
+  ["M9", 144.560, 62.160],
+  ["M9", 144.560, 102.160],
+  ["M9", 178.360, 22.160],
+  ["M9", 178.360, 62.160],
+  ["M9", 178.360, 102.160],
+  ["M9", 221.560, 22.160],
+  ["M9", 221.560, 62.160],
+  ["M9", 221.560, 102.160],
+  ["M9", 253.960, 22.160],
+  ["M9", 253.960, 62.160],
+  ["M9", 253.960, 102.160],
+]
 
 [[mode]]
 name = "func"

@@ -393,6 +393,7 @@ module fmm_engine_tb;
   bit timing_capture = 1'b0;
 
   bit idle_mode_sure = 1'b1;
+  bit records_barred = 1'b0;  // the word in force is about to be replaced by a write in a row
   bit checks_on = 1'b0;
 
   // CONFIGURATION AND REGISTER SHADOW
@@ -477,6 +478,9 @@ module fmm_engine_tb;
     int index;
     int leaf;
 
+    if (records_barred)
+      error($sformatf("record of index %0d accepted under the first of two configuration writes in a row",
+                      data[103:80]));
     if (!batch_open) begin
       if (ended_busy && cfg_written && $realtime - cfg_write_time > COPY_AGE * fabric_period)
         error($sformatf("part_ready high after a batch_end record, with results due and a configuration word %s",
@@ -1898,6 +1902,58 @@ module fmm_engine_tb;
     core_wait(2);
   endtask
 
+  // Each access is aimed at the term window of its own word, one write and one read per bank, and the sweep moves
+  // the aim over a whole bank period. Terms five apart are 20 cycles apart, which leaves the port time for a read.
+  task automatic port_in_reservations();
+    localparam int PHASES = 20;
+    localparam int LEAD = 14;
+    int lane_time [LANES];
+    int words [8] = '{4, 9, 14, 19, 24, 29, 34, 39};
+    int word;
+    bit write;
+    longint anchor;
+    longint aim;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      clear_timing();
+      timing_capture = 1'b1;
+      send(random_record(lane, 0, 0));
+      send(random_record(lane, 1, 1));
+      while (part_queue.size() > 0 || part_valid)
+        core_wait(1);
+      anchor = last_accept_cycle;
+      wait_results();
+      timing_capture = 1'b0;
+      lane_time[lane] = int'(leaf_done_time[lane][0] - anchor);
+    end
+    $display("pair from last record to leaf-done: %0d, %0d and %0d cycles in lanes 0 to 2", lane_time[0],
+             lane_time[1], lane_time[2]);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int phase = 0; phase < 2 * PHASES; phase++) begin
+        send(random_record(lane, 0, 0));
+        send(random_record(lane, 1, 1));
+        while (part_queue.size() > 0 || part_valid)
+          @(negedge clk_core);
+        anchor = last_accept_cycle;
+        for (int i = 0; i < 8; i++) begin
+          word = words[i];
+          write = (i < 4) == (phase < PHASES);
+          aim = anchor + lane_time[lane] - 4 * (TERMS - 1 - word) - LEAD + phase % PHASES;
+          while (core_cycle < aim - 1)
+            @(negedge clk_core);
+          if (write)
+            void'(exp_post(1'b1, lane, word, {random32() & 32'h00FF_FFFF, random32() & 32'h00FF_FFFF}));
+          else
+            void'(exp_post(1'b0, lane, word));
+        end
+        wait_results();
+        exp_wait_idle();
+      end
+    end
+    check_leaves('{0, 1, 2});
+  endtask
+
   // TEST: EXPANSION PORT AGAINST P2M
 
   task automatic test_expansion();
@@ -2008,6 +2064,10 @@ module fmm_engine_tb;
     if (landed_after == 0 || landed_before == 0)
       error("bench: the write sweep did not reach both outcomes");
     check_leaves('{1, 2});
+
+    // port accesses in every cycle of the term windows, in each lane and bank
+    clear_leaves('{0, 1, 2});
+    port_in_reservations();
     check_counters();
     $display("expansion port: longest read %0d cycles, longest write %0d cycles (limit %0d)", exp_wait_read_max,
              exp_wait_write_max, EXP_LIMIT);
@@ -2102,7 +2162,7 @@ module fmm_engine_tb;
 
     // a long stall carries STALLS past 16 bits
     reg_read(REG_STALLS, stalls_start);
-    hold = 17500;
+    hold = 22000;
     held_cycles = backpressure_cycles;
     leaf_done_ready_percent = 0;
     foreach (leaves[i]) begin
@@ -2121,6 +2181,8 @@ module fmm_engine_tb;
         stalls_end - stalls_start > 32'(LANES * (held_cycles + 8)))
       error($sformatf("STALLS rose by %0d over a %0d-cycle stall, expected %0d to %0d", stalls_end - stalls_start, hold,
                       LANES * (hold - 800), LANES * (held_cycles + 8)));
+    if (stalls_end[31:16] == 16'd0)
+      error($sformatf("bench: STALLS reads %0d after the long stall and never carried into bit 16", stalls_end));
     check_leaves(leaves);
   endtask
 
@@ -2211,6 +2273,8 @@ module fmm_engine_tb;
     send(make_record(65408, 3840, 1408, 0, 1, 0, 0));
     send(make_record(65408, 3840, 1407, 0, 2, 0, 0));
     send(make_record(0, 0, 0, 0, 3, 0, 0));
+    send(make_record(-40379, -6879, -22307, 0, 5, 0, 0));  // loop values saturate downward inside the radius
+    send(make_record(-29499, -32446, -22788, 0, 6, 0, 0));
     send(make_record(-65408, -3840, -1408, 0, 4, 0, 1));
     wait_results();
     reg_read(REG_IRQ_STATUS, status);
@@ -2573,6 +2637,25 @@ module fmm_engine_tb;
       send(random_record(i, 1, i == 7));
     wait_results();
     check_leaves('{12, 13, 14, 15, 16, 17, 18, 19});
+    wait_batch_done();
+    check_counters();
+
+    // two writes in a row, the first at each cycle of a transfer in flight, with a record waiting at the port
+    for (int phase = 0; phase < 16; phase++) begin
+      configure(MODE_IDLE, 8, 3, 0);
+      clear_leaves('{port_leaf(0, 3), port_leaf(0, 6)}, 4);
+      send(random_record(0, 1, 1));
+      core_wait(20);
+      reg_write(REG_SLOTS, 32'h0003);
+      fabric_wait(phase);
+      records_barred = 1'b1;
+      reg_write(REG_CTRL, MODE_P2M | 32'h80);
+      reg_write(REG_SLOTS, 32'h0006);
+      records_barred = 1'b0;
+      wait_config_applied();
+      wait_results();
+      check_leaves('{port_leaf(0, 3), port_leaf(0, 6)}, 4);
+    end
     wait_batch_done();
     check_counters();
   endtask

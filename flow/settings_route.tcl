@@ -1,0 +1,24 @@
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set sram_clock_lead 75                   ;# ps at FF, 50 required
+set sram_tap_distance 220                ;# um from the tap net's driver to the SRAM clock pin
+set sram_tap_buffer BUFx12_ASAP7_75t_L
+set sram_pin_buffer BUFx4_ASAP7_75t_L
+set sram_branch_delay 25                 ;# ps at FF, both buffers
+set sram_wire_delay 0.15                 ;# ps per um at FF
+
+# REPAIR
+set setup_margin 10                      ;# ps
+set hold_margin 15                       ;# ps
+set hold_buffer_percent 40
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+set grt_adjustment 0.25
+set route_iterations 64
+
+# FILL
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
