@@ -175,6 +175,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include flow/sim.mk
+include flow/checks.mk
 
 # SIGN-OFF
 # Every result from synthesis to GDS, then the sign-off command and the own scripts. It takes

@@ -144,6 +144,34 @@ Crossings:
 - Each crossing path is bounded by ``set_max_delay`` of 1.25 ns with
   ``set_false_path -hold``. No clock groups are used.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter on the south edge. The tree builder makes one tree for each
+clock on M4 to M7 from LVT buffers (``BUFx4`` to ``BUFx12``), with sink
+clusters of at most 20 registers within 40 um, and a subtree below every clock
+gate. Clock wires are estimated with M5's resistance, since the platform's
+default is M2's.
+
+The SRAM clock pins are taken off before the tree is built, because the
+builder would otherwise put the SRAMs on a macro tree of their own, far from
+their lane's registers. Each SRAM is then fed by a branch of two buffers
+(``BUFx12`` at a net of the ``clk_core`` tree, ``BUFx4`` at the SRAM's clock
+pin). The tap net is chosen so that the SRAM's early arrival at FF lies 75 ps
+before the mean arrival of its lane's registers (the front-end SRAMs use the
+registers outside the lanes). The estimate of the branch delay is corrected
+twice by the measured arrival. The requirement is a lead of at least 50 ps.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the registers' mean arrival, and setup
+and hold are repaired with the SS and FF corners loaded together. The scan
+enable is left free during repair, so that hold on the shift paths is
+repaired too.
+
+The block is one flat netlist and one flat layout with no hardened partition.
+Sign-off timing is therefore already flat, and there is no timing across a
+hierarchy to check separately.
+
 Test
 ----
 

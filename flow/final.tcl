@@ -3,6 +3,38 @@ source flow/settings_route.tcl
 
 read_db $build/5_route.odb
 
+# CLOCK TREE THRESHOLD
+# Wire repair on the clock nets may pick SLVT buffers, and the tree must be LVT. The flavours
+# share their footprint and pins, so the swap needs no new routing.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set queue [list [$block findNet clk_core] [$block findNet clk_fabric]]
+set seen [dict create]
+set swapped 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] ||
+        ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[regsub {_ASAP7_75t_SL$} [$master getName] {_ASAP7_75t_L} lvt_name]} {
+      $inst swapMaster [$db findMaster $lvt_name]
+      incr swapped
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+}
+puts "final: $swapped SLVT clock cells swapped to LVT"
+
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
 filler_placement $filler_cells

@@ -7,11 +7,15 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-proc result {rule ok detail} {
-  puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $rule $detail]
+proc result {rule ok figure limit} {
+  puts [format "%s %-22s %s | %s" [expr {$ok ? "PASS" : "FAIL"}] $rule $figure $limit]
   if {!$ok} {
     incr ::failures
   }
+}
+
+proc faults {bad {noun faults}} {
+  return [string trim "[llength $bad] $noun [lrange $bad 0 3]"]
 }
 
 proc um {value} {
@@ -65,8 +69,8 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set start_utilization [expr {$start_area / ($core_area - $macro_area)}]
 set target [dict get $utilization $variant]
 result utilization [expr {abs($start_utilization - $target) <= $utilization_tolerance}] \
-  [format "%.2f%% against %.1f%% +/- %.1f" [expr {100 * $start_utilization}] [expr {100 * $target}] \
-  [expr {100 * $utilization_tolerance}]]
+  [format "%.2f%%" [expr {100 * $start_utilization}]] \
+  [format "%.1f%% +/- %.1f" [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
 
 # MACROS
 # Each macro is R0 or MY, inside the core, on the site grid in x and the M4 track grid in y,
@@ -89,7 +93,7 @@ foreach macro $macros {
     }
   }
 }
-result macro_placement [expr {[llength $bad] == 0}] "[llength $macros] macros [lrange $bad 0 3]"
+result macro_placement [expr {[llength $bad] == 0}] "[faults $bad], [llength $macros] macros" "0 faults"
 
 # Every macro's pin edge faces a channel at least as wide as the front-end channel.
 set bad {}
@@ -102,7 +106,7 @@ foreach macro $macros {
     }
   }
 }
-result macro_pin_channels [expr {[llength $bad] == 0}] [lrange $bad 0 3]
+result macro_pin_channels [expr {[llength $bad] == 0}] [faults $bad] "0 faults, channels of $front_channel um"
 
 # KEEP-OUTS
 # No row comes within the halo of a macro. Once cells are legalized, no cell does either.
@@ -114,7 +118,17 @@ foreach row [$block getRows] {
     }
   }
 }
-set legalized [string match *3_place.odb $placed_db]
+# Cells count as legalized when every one sits on a site and a row.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set legalized 1
+foreach cell $cells {
+  lassign [box $cell] x0 y0
+  if {abs(($x0 - $core_x0) / $site_width - round(($x0 - $core_x0) / $site_width)) > 1e-6 ||
+      abs(($y0 - $core_y0) / $row_height - round(($y0 - $core_y0) / $row_height)) > 1e-6} {
+    set legalized 0
+    break
+  }
+}
 foreach cell [expr {$legalized ? $cells : {}}] {
   foreach macro $macros {
     if {[overlap [box $cell] [box $macro] [expr {$macro_halo - 1e-3}]]} {
@@ -122,7 +136,8 @@ foreach cell [expr {$legalized ? $cells : {}}] {
     }
   }
 }
-result macro_keepouts [expr {[llength $bad] == 0}] "halo $macro_halo um [lrange $bad 0 3]"
+result macro_keepouts [expr {[llength $bad] == 0}] "[faults $bad], [expr {$legalized ? "rows and cells" : "rows"}]" \
+  "0 faults, halo $macro_halo um"
 
 # PIN SIDES AND LAYERS
 set sides {
@@ -169,7 +184,7 @@ foreach bterm [$block getBTerms] {
   }
   incr checked
 }
-result pin_sides [expr {[llength $bad] == 0}] "$checked pins [lrange $bad 0 3]"
+result pin_sides [expr {[llength $bad] == 0}] [faults $bad "of $checked pins misplaced"] 0
 
 # Through-bus pins sit at equal heights on both edges, bit 0 lowest.
 set bad {}
@@ -182,7 +197,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
   }
   set previous $west_y
 }
-result through_bus_heights [expr {[llength $bad] == 0}] [lrange $bad 0 3]
+result through_bus_heights [expr {[llength $bad] == 0}] [faults $bad "of 256 bits uneven or out of order"] 0
 
 # MACRO CLEARANCE IN BOTH OUTLINES
 # A west, east or south pin must not face a macro that stands against its edge, by at least the
@@ -234,7 +249,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result pin_clearance [expr {[llength $bad] == 0}] [format "%s shifted %.3f um, %s" $other $shift [lrange $bad 0 3]]
+result pin_clearance [expr {[llength $bad] == 0}] [format "%s, %s shifted %.3f um" [faults $bad {pins too close}] $other $shift] \
+  "0 pins within $pin_clearance um"
 
 # Revision B keeps the base positions of west, east and south pins, and the x of north pins.
 set base_db_file build/base/2_floorplan.odb
@@ -261,7 +277,7 @@ if {$variant eq "revb" && [file exists $base_db_file]} {
       }
     }
   }
-  result frozen_pins [expr {[llength $bad] == 0}] [lrange $bad 0 3]
+  result frozen_pins [expr {[llength $bad] == 0}] [faults $bad {pins moved}] 0
 }
 
 # ROUTING LAYERS
@@ -290,7 +306,8 @@ foreach net [$block getNets] {
     }
   }
 }
-result routing_layers [expr {[llength $bad] == 0}] "signals $signal_layers, clocks $clock_layers [lrange $bad 0 3]"
+result routing_layers [expr {[llength $bad] == 0}] "[faults $bad], signals $signal_layers, clocks $clock_layers" \
+  "0 faults above $top_signal_layer"
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI and QN to its scan_out port. Its flops
@@ -416,7 +433,7 @@ if {$chained != $scan_flops} {
 if {$counts ne $scan_chains} {
   lappend bad "chains per clock $counts"
 }
-result scan_chains [expr {[llength $bad] == 0}] "$counts, $chained flops [lrange $bad 0 3]"
+result scan_chains [expr {[llength $bad] == 0}] "[faults $bad], $counts, $chained flops" $scan_chains
 
 if {$failures} {
   error "floorplan: $failures rules fail"

@@ -31,7 +31,7 @@ step model python3 model/check_model.py
 
 # FUNCTION, BESIDE THE FLOW
 # The bench and its mutants run while the flow synthesizes and places, to keep CI short.
-signoff run signoff/fmm_engine.toml --only lock,design,bench,mutants --out build/ci/function \
+signoff run signoff/fmm_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
   > build/ci/function_run.log 2>&1 &
 function_pid=$!
 

@@ -87,3 +87,48 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "AHB-Lite signals that a slave with single 32-bit registers and no protection needs no part of"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every register is a 32-bit word written whole, so the byte address and size are not decoded, and SEQ is served like NONSEQ"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 12 (SLOTS.m2p_base ends there)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never signals an error, so HRESP is always OKAY"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge", "core_rst_n"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, and the core reset as the fabric sees it, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.sync_stage"]
+reason = "the core reset port asserts at once and releases through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset.sync_stage"]
+reason = "the fabric reset port asserts at once and releases through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.held", "u_config_cdc.held_final"]
+to = ["core_config", "config_final"]
+reason = "the configuration word is held in the fabric while the request toggle crosses, and the core loads it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.snapshot"]
+to = ["busy_copy", "counter_copies", "fabric_events", "mode_copy"]
+reason = "the status snapshot is held in the core while the request toggle crosses, and the fabric copies it only on the synchronized toggle"
