@@ -36,8 +36,9 @@ while {[llength $queue]} {
 puts "final: $swapped SLVT clock cells swapped to LVT"
 
 # FILL
-# Fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement $filler_cells
+# Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold
+# flavour needs fillers of its own implant.
+filler_placement [concat $filler_cells [string map {_L _SL} $filler_cells]]
 global_connect
 check_placement -verbose
 source flow/check_supplies.tcl

@@ -281,7 +281,8 @@ if {$variant eq "revb" && [file exists $base_db_file]} {
 }
 
 # ROUTING LAYERS
-# Signals stay on M1 to M7, and M8 and M9 carry only the supplies.
+# Signals stay on M1 to M7, and M8 and M9 carry only the supplies. The settings and pins are
+# checked here, and the routed wires by the sign-off routing check.
 set bad {}
 foreach setting [list $signal_layers $clock_layers] {
   set top [lindex [split $setting -] end]
@@ -293,17 +294,6 @@ foreach bterm [$block getBTerms] {
   lassign [pin_shape $bterm] layer rect
   if {[$bterm getSigType] ni {POWER GROUND} && [[$tech findLayer $layer] getRoutingLevel] > 7} {
     lappend bad "pin [$bterm getName] $layer"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      lappend bad "net [$net getName]"
-      break
-    }
   }
 }
 result routing_layers [expr {[llength $bad] == 0}] "[faults $bad], signals $signal_layers, clocks $clock_layers" \

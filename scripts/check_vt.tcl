@@ -27,12 +27,13 @@ foreach lef $cell_lefs {
 }
 
 # COUNT BY FLAVOUR
-# Every instance counts, taps and physical cells included. Macros have no flavour and are left out.
+# Every instance counts, taps included and fill left out. Macros have no flavour and are left out.
 set counts [dict create L 0 SL 0 single 0 other 0]
 set others [dict create]
 set exempt [dict create]
 set macros 0
 set physical 0
+set fill 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -41,6 +42,12 @@ foreach inst [$block getInsts] {
   }
   if {[regexp $physical_only $master]} {
     incr physical
+  }
+
+  # Fill goes in after routing and is not counted as an instance.
+  if {[regexp {^FILLER} $master]} {
+    incr fill
+    continue
   }
   set base $master
   set flavour other
@@ -64,7 +71,7 @@ if {$total == 0} {
 
 set lvt [dict get $counts L]
 set slvt [dict get $counts SL]
-result vt_instances info "$total instances ($physical taps, fill and decap), $macros macros left out" -
+result vt_instances info "$total instances ($physical taps, fill and decap, of which $fill fill left out), $macros macros left out" -
 result vt_lvt_share info [format "%.2f%% (%d)" [expr {100.0 * $lvt / $total}] $lvt] -
 result vt_slvt_share [expr {$slvt <= $slvt_limit * $total}] \
   [format "%.2f%% (%d)" [expr {100.0 * $slvt / $total}] $slvt] [format "at most %.0f%%" [expr {100 * $slvt_limit}]]

@@ -9,36 +9,64 @@ particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines: the base revision and revision B (a shorter north edge).
 
-![Placed base revision](runs/base_place.png)
+![Routed base revision](runs/base_routed.png)
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place. Clock tree, routing, GDS and
-the full `signoff` run are not done yet (see Status).
+The design is **not signed off**. The base revision has been taken through
+clock tree, routing and GDS, and the whole `signoff` run on it ends in
+SIGNOFF FAIL with three checks open (setup and hold by a few picoseconds,
+slew on the `test_mode` net and unbuffered ports, clock-pin slew on one leaf
+net). They are listed in signoff/pending. Revision B stops at placement.
+
+RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
+changed since). From here an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-Flow figures come from run `three-lanes` (runs/runs.csv, runs/place-three-lanes.rst),
-placed at SS with ideal clocks, 5% OCV and the SDC's uncertainty, on the RTL
-of commit c47dd76. Bench figures come from `signoff run --only
-lock,design,bench,mutants` on the same RTL. Setup slack at placement rests on
-placement parasitics and the SRAMs' typical-only views, so it is an estimate.
+Routed figures come from run `first-route` (runs/runs.csv,
+runs/route-first-pass.rst): `make final VARIANT=base` with the flow of commit 6f8f891 through detailed
+route and the final stage (SLVT fillers) of the commit that recorded the
+run, then
+`signoff run signoff/fmm_engine.toml --record` (runs/signoff.csv) and
+`make own-checks scan-sim four-state` on the same database. Figures on paths
+that touch an SRAM rest on its typical-only view and are estimates, as are
+power and IR drop (SRAM power from the specification's figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +50.4 ps base, +43.5 ps revision B | placement |
-| Lane throughput, P2M | 90 cycles per interaction or less | 90.0 | bench `workload` |
-| Lane throughput, M2P | 90 cycles per interaction or less | 90.0 | bench `workload` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | -1.9 ps (5 of 24,886 endpoints), open | signoff `slack` |
+| Hold at FF and TT | no violation | -12.3 ps FF, -5.2 ps TT (11 and 3 endpoints), open | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +501.8 ps; hold as func, open | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | `test_mode` net 3.9 ns, 26 ports unbuffered, open | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 157.7 ps on 64 pins, open | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | 44.6 ps, passes | signoff `clocks` |
+| Skew within a lane | 30 ps | 69.9 ps SS, 52.0 ps TT, 41.9 ps FF, open | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 53.1 ps least | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 385 ps SS, 220 ps FF (signoff mean arrival) | signoff `clocks` |
+| Static IR drop | 2% per rail | 1.98% | signoff `ir` |
+| Power | reported | 86.5 mW (63.1 mW SRAMs) | signoff `power` |
+| Layers | M1 to M7 signals, M8 and M9 power | passes | signoff `routing` |
+| DRC, LVS, routing, antennas | clean | pass, no marker (no antenna rules in the kit) | signoff |
+| Equivalence, RTL match, gate-level bench | pass | pass | signoff |
+| Crossings, structure | every crossing listed | pass | signoff |
+| Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` |
 | Lanes | 3 to 5, planned 4 | 3 | synthesis count |
-| Instances as placed | about 50,000 | 86,794 base, 86,331 revision B | placement |
+| Instances as placed | about 50,000 | 98,231 with taps (93,170 cells), open | own `check_vt.tcl`, signoff `placement` |
 | SRAMs | 18 at four lanes | 14 at three lanes | netlist |
-| Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | floorplan |
-| SLVT share | at most 28% of instances | 21.3% base, 21.5% revision B | placement |
-| Bench | every run passes | 10 of 10 | signoff `bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open) | signoff `mutants` |
-| Uncertainty, port budgets | as the limits state | in the SDC, `signoff --early` passes | constraints/ |
-| Hold at FF | no violation | not run (no clock tree yet) | |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS | clean | not run (not routed) | |
+| Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
+| SLVT share | at most 28% of instances | 19.1% | own `check_vt.tcl` |
+| Coverage | 90% of lines and branches | 99.8%, 99.7% | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff `mutants` |
+| Scan shift, every chain | passes | 16 chains, 11,736 flops pass | own `scan_shift.sh` |
+| Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
+| Revision B | every target above | placed only (+43.5 ps at placement) | runs/place-three-lanes.rst |
+
+Three mutants survive: a carry into the upper half of the RECORDS counter
+(65,536 records take about 30 s of simulation), a clock-gate pick in the
+leaf-done merge that never loses, repeats or reorders an event, and the
+particle buffer's chip-enable gate in test mode, which the functional bench
+cannot see. A test for the counter carry is the next improvement to the
+bench.
 
 ## Size and LANES
 
@@ -60,8 +88,14 @@ KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts
 the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 - Test command (what CI runs): `make ci`
-- Flow: `make place VARIANT=base` (or `revb`); stages are redone when the
-  content of their inputs changes.
+- Flow: `make final VARIANT=base` (or `revb`) runs synthesis, floorplan,
+  power grid, placement, clock tree, global and detailed route, fill and
+  GDS; stages are redone when the content of their inputs changes. Detailed
+  route takes about 95 minutes on eight threads and 29 GB.
+- Sign-off: `make signoff` rebuilds everything and runs `signoff` with
+  `--record`, the own measurements (`make own-checks`), the scan shift
+  simulation (`make scan-sim`) and the four-state simulation
+  (`make four-state`). It takes about three hours and stays out of CI.
 - Model checks: `python3 model/check_model.py`
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -76,8 +110,8 @@ committed files.
 | model/ | reference model, range analysis, error bounds, constant generator |
 | tests/ | golden cases written by the model, the lane testbench |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | synthesis, scan, floorplan, power grid and placement scripts |
-| scripts/ | floorplan and scan rule check |
+| flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing and final scripts |
+| scripts/ | own measurements (floorplan, scan, Vt, clocks) and simulation scripts |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, arithmetic, design review |
 | runs/ | run table, run records, layout pictures |
@@ -88,17 +122,19 @@ Closed:
 
 - Specification, interface and arithmetic, with the model's range analysis
   and error bounds.
-- RTL at full size, `LANES` = 3.
-- Testbench with ten runs, written from the specification.
-- Constraints by mode, synthesis, scan swap and stitching, floorplan, power
-  grid and placement for the base revision.
+- RTL at full size, `LANES` = 3, frozen at commit c47dd76.
+- Testbench with ten runs, written from the specification; coverage and
+  mutants meet their bars, and coverage runs in CI.
+- Constraints by mode, synthesis, scan, floorplan, power grid, placement,
+  clock tree, routing, fill and GDS for the base revision, with DRC, LVS,
+  routing, IR drop, equivalence and gate-level simulation passing.
 
-Open (each stands in signoff/pending where `signoff` judges it):
+Open (each stands in signoff/pending):
 
-- Bench runs that fail, if any, are listed in signoff/pending with the failing
-  check.
-- Clock tree, routing, GDS, the full `signoff` run and `make signoff`.
-- Revision B beyond its floorplan.
-- Coverage, gate-level simulation, scan shift simulation and the four-state
-  simulation script.
+- Setup and hold by a few picoseconds at SS, TT and FF: an ECO stage on the
+  routed database is next.
+- Slew on the `test_mode` net, buffers at the ports, and clock-pin slew on
+  one leaf net.
+- Skew within a lane (own check).
+- Revision B beyond placement, and the hand-off views (LEF, Liberty).
 - Instance count above the plan.
