@@ -133,3 +133,16 @@ Causes found
 
 Not run in this pass: revision B beyond placement, an ECO stage, and the hand-off views other
 than the GDS, DEF, netlist and SPEF.
+
+ECO attempt
+-----------
+
+An ECO stage was tried on the routed database: extraction with the kit's rules (its slack,
+-1.9 ps setup and -12.3 ps hold, equalled sign-off's), ``buffer_ports``, ``repair_design`` with
+``test_mode`` free, setup and hold repair with 5 ps margins, legalization of the 489 new or
+resized cells only, and the wires of their 971 nets destroyed before an incremental global
+route. The detailed router then reported 10,708 ``checkConnectivity break`` errors on nets that
+had kept their wires, and the run ended in its first iteration without a database. The stage is
+not committed. The next attempt will destroy the wires of every net whose pin moved or changed
+master, as well as the nets of new cells, and will build the ``test_mode`` and port buffers in
+the flow before the clock tree instead.

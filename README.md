@@ -131,8 +131,9 @@ Closed:
 
 Open (each stands in signoff/pending):
 
-- Setup and hold by a few picoseconds at SS, TT and FF: an ECO stage on the
-  routed database is next.
+- Setup and hold by a few picoseconds at SS, TT and FF. A first ECO stage on
+  the routed database failed in detailed route (runs/route-first-pass.rst)
+  and is not part of the flow.
 - Slew on the `test_mode` net, buffers at the ports, and clock-pin slew on
   one leaf net.
 - Skew within a lane (own check).
