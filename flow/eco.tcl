@@ -2,7 +2,8 @@ source flow/settings.tcl
 source flow/settings_route.tcl
 
 read_db $build/5_route.odb
-set lib_corners {SS FF}
+# Typical joins slow and fast, since sign-off judges hold at each of the three.
+set lib_corners {SS TT FF}
 source flow/corners.tcl
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -66,10 +67,15 @@ foreach net [$block getNets] {
 # Small margins, since the parasitics are sign-off's own.
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
+source flow/clock_skew_eco.tcl
+# test_mode is held at 0 in the functional constraints, and repair skips a net under case
+# analysis, so its tree is freed for the design repair alone (slew and capacitance).
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin 0 -hold_margin [expr {max($eco_hold_margin, $skew_hold_margin)}] -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_buffers]
 
 # LEGALIZATION

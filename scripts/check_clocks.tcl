@@ -35,8 +35,14 @@ foreach net [$block getNets] {
 }
 source $platform/setRC.tcl
 if {$routed} {
+  # The extractor keeps its results in the database; timing sees them only once they are
+  # written as SPEF and read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/check_clocks_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   result parasitics_$corner [expr {$unrouted == 0}] \
     "extracted with rcx_patterns.rules, $routed nets routed, $unrouted not" "every net routed"
 } else {

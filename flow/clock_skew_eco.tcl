@@ -1,0 +1,411 @@
+# CLOCK SKEW WITHIN EACH LANE, ON EXTRACTED PARASITICS
+# Sourced by the ECO stage once the routed wires' parasitics are read. The tree builder and the
+# leaf balance after it see placement estimates only, and the routed tree spreads more than they
+# show. Here each lane's registers are compared on the routed wires themselves:
+# - a leaf above the lane's late share gets stronger buffers (its driver and the one ahead);
+# - an ungated leaf of a few registers that is still the lane's latest by some picoseconds is
+#   dissolved into the nearest ungated leaf that arrives in the window;
+# - a leaf whose registers arrive earlier than the lane's bound less the target window gets BUFx2
+#   stages ahead of it, placed at the highest driver whose leaves all need them, so that a clock
+#   gate's subtree is delayed as one.
+# Arrivals are the latest rising ones over the loaded corners, which is the slow corner's.
+# Registers outside the lanes are not judged; where they share a leaf with lane registers, they
+# move with it, and the timing repair after this step sees them.
+
+# SETTINGS
+# Kept here rather than with the route settings, whose change would rebuild from the clock tree.
+set skew_late_share 0.99                 ;# leaves above this share of a lane's registers are late
+set skew_bound_share 1.0                 ;# the lane's upper bound once late leaves are resized
+set skew_window 20.0                     ;# ps at SS below the bound; the limit is 30 at each corner
+set skew_stage_delay 17.5                ;# ps at SS for one BUFx2 stage ahead of a leaf driver
+set skew_rehome_sinks 8                  ;# registers at most in a late leaf that is dissolved
+set skew_rehome_distance 30.0            ;# um from its registers' centre to the leaf that takes them
+set skew_hold_margin 10.0                ;# ps, the ECO's hold margin after these edits (see below)
+set skew_upsize_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc skew_clock_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|INV|CKINV)} $master]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+proc skew_parent {inst} {
+  set pin [skew_clock_pin $inst]
+  if {$pin eq "" || [$pin getNet] eq "NULL"} {
+    return ""
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc skew_late {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set late [get_property [sta::find_pin [string map {\\ {}} $name]] arrival_max_rise]
+  if {![string is double -strict $late] || $late <= 0.0 || $late > 1e6} {
+    error "eco: no clock arrival at $name"
+  }
+  return $late
+}
+
+# Leaf drivers of clk_core registers, each with its registers' lanes and mean late arrival per lane.
+proc skew_leaves {} {
+  set leaves [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$net getFirstOutput] getInst] getName]
+    set lane ""
+    regexp {^gen_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane
+    if {$lane eq ""} {
+      dict set leaves $driver other 1
+      continue
+    }
+    dict lappend leaves $driver $lane [skew_late $pin]
+  }
+  set result [dict create]
+  dict for {driver entries} $leaves {
+    set sums [dict create]
+    foreach {lane time} $entries {
+      if {$lane eq "other"} {
+        dict set result $driver other 1
+        continue
+      }
+      dict lappend sums $lane $time
+    }
+    dict for {lane times} $sums {
+      dict set result $driver lane$lane [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $result
+}
+
+proc skew_register_times {} {
+  set times [dict create]
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] && [regexp {^gen_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane]} {
+      dict lappend times lane$lane [skew_late [$inst findITerm CLK]]
+    }
+  }
+  return $times
+}
+
+proc skew_line {label} {
+  set line $label
+  dict for {lane times} [lsort -stride 2 [skew_register_times]] {
+    set sorted [lsort -real $times]
+    append line [format " %s %.1f-%.1f (%.1f)" $lane [lindex $sorted 0] [lindex $sorted end] \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  }
+  return $line
+}
+
+proc skew_insert_stages {inst count} {
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name clock_skew_eco_$::skew_added
+    set pin [skew_clock_pin $inst]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $::block $::skew_stage_master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $pin disconnect
+    $pin connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::skew_added
+  }
+}
+
+# Stages go ahead of the highest driver whose leaves all need them; every leaf driver of the
+# clock is in $needed, with 0 where it needs none.
+proc skew_place_stages {needed} {
+  set least [dict create]
+  set parents [dict create]
+  dict for {driver count} $needed {
+    set inst [$::block findInst $driver]
+    while {$inst ne ""} {
+      set name [$inst getName]
+      if {![dict exists $least $name] || $count < [dict get $least $name]} {
+        dict set least $name $count
+      }
+      set parent [skew_parent $inst]
+      dict set parents $name [expr {$parent eq "" ? "" : [$parent getName]}]
+      set inst $parent
+    }
+  }
+  set total 0
+  dict for {name count} $least {
+    set above 0
+    set parent [dict get $parents $name]
+    if {$parent ne ""} {
+      set above [dict get $least $parent]
+    }
+    if {$count > $above} {
+      skew_insert_stages [$::block findInst $name] [expr {$count - $above}]
+      incr total [expr {$count - $above}]
+    }
+  }
+  return $total
+}
+
+# Upper bound of each lane: the arrival below which the given share of its registers lie.
+proc skew_bounds {share} {
+  set bounds [dict create]
+  dict for {lane times} [skew_register_times] {
+    set sorted [lsort -real $times]
+    dict set bounds $lane [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+  }
+  return $bounds
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set skew_stage_master [[ord::get_db] findMaster $clock_balance_buffer]
+set skew_added 0
+set skew_resized 0
+set skew_report [open $reports/eco_clock_skew.txt w]
+puts $skew_report "lane late rising arrival at SS, earliest-latest (spread), ps"
+report_worst_slack -max > /dev/null
+puts $skew_report [skew_line before]
+set bounds [skew_bounds $skew_late_share]
+if {[dict size $bounds] == 0} {
+  error "eco: no lane register found for the clock skew repair"
+}
+puts $skew_report "upper bounds: $bounds"
+
+# A buffer is tried at each stronger size, and the one that clocks the pin earliest is kept.
+proc skew_upsize {inst pin} {
+  set first_master [$inst getMaster]
+  set best_master $first_master
+  set best [skew_late $pin]
+  foreach candidate $::skew_upsize_buffers {
+    set master [[ord::get_db] findMaster $candidate]
+    if {[$master getWidth] <= [$first_master getWidth]} {
+      continue
+    }
+    $inst swapMaster $master
+    report_worst_slack -max > /dev/null
+    set time [skew_late $pin]
+    if {$time < $best - 1.0} {
+      set best $time
+      set best_master $master
+    }
+  }
+  $inst swapMaster $best_master
+  return [expr {$best_master ne $first_master}]
+}
+
+proc skew_latest {count {order -decreasing}} {
+  set lines {}
+  dict for {driver lanes} [skew_leaves] {
+    dict for {lane time} $lanes {
+      if {$lane ne "other"} {
+        lappend lines [list $time $lane $driver [[[$::block findInst $driver] getMaster] getName]]
+      }
+    }
+  }
+  return [lrange [lsort -real $order -index 0 $lines] 0 [expr {$count - 1}]]
+}
+
+# LATE LEAVES
+# A buffer leaf driver above its lane's bound is tried at each stronger size, and the fastest kept.
+set leaves [skew_leaves]
+dict for {driver lanes} $leaves {
+  set late 0
+  dict for {lane time} $lanes {
+    if {$lane ne "other" && $time > [dict get $bounds $lane]} {
+      set late 1
+    }
+  }
+  set inst [$block findInst $driver]
+  if {!$late} {
+    continue
+  }
+  set pin ""
+  foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set pin [[$iterm getInst] findITerm CLK]
+      break
+    }
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  foreach candidate_inst [list $inst [skew_parent $inst]] {
+    if {$candidate_inst eq "" || ![string match BUF* [[$candidate_inst getMaster] getName]]} {
+      continue
+    }
+    if {[skew_upsize $candidate_inst $pin]} {
+      incr skew_resized
+    }
+  }
+}
+puts $skew_report "$skew_resized buffers of late leaves resized"
+report_worst_slack -max > /dev/null
+puts $skew_report [skew_line "after upsizing"]
+foreach line [skew_latest 12] {
+  puts $skew_report [format "  late leaf %.1f ps %s %s %s" {*}$line]
+}
+
+# Every edit to a net's pins drops that net's extracted parasitics from the timing graph, which then
+# reads the net as unloaded. So the plan below is drawn from the resized but otherwise unedited
+# tree, in one pass, and the edits are made after it; the figures after them are indicative only.
+# The routed and extracted result is judged by the own clock check. An edited clock net reads
+# early by its lost wire delay, so the hold repair that follows keeps a wider margin.
+
+# LATE SMALL LEAVES
+# An ungated leaf of a few registers that is still the latest of its lane after resizing hangs
+# on a long wire. Its registers move to the nearest ungated leaf of the same clock tree that
+# arrives within the window, and the emptied driver is removed.
+proc skew_gated {inst} {
+  while {$inst ne ""} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set inst [skew_parent $inst]
+  }
+  return 0
+}
+
+proc skew_root {inst} {
+  while {[set parent [skew_parent $inst]] ne ""} {
+    set inst $parent
+  }
+  return $inst
+}
+
+proc skew_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set leaves [skew_leaves]
+set bounds [skew_bounds $skew_bound_share]
+set moves {}
+set all_latest [skew_latest 100000]
+dict for {lane bound} $bounds {
+  # The second-latest leaf of the lane sets the bound that the latest would join.
+  set latest {}
+  foreach line $all_latest {
+    if {[lindex $line 1] eq $lane} {
+      lappend latest $line
+    }
+  }
+  if {[llength $latest] < 2} {
+    continue
+  }
+  lassign [lindex $latest 0] time - driver
+  set next [lindex $latest 1 0]
+  set inst [$block findInst $driver]
+  if {$time - $next < 5.0 || ![string match BUF* [[$inst getMaster] getName]] || [skew_gated $inst]} {
+    puts $skew_report [format "  %s: latest of %s at %.1f ps, kept (next %.1f ps, gated or not a buffer)" $driver $lane $time $next]
+    continue
+  }
+  set sinks [skew_sinks $inst]
+  if {[llength $sinks] == 0 || [llength $sinks] > $skew_rehome_sinks || [llength [[[$inst findITerm Y] getNet] getITerms]] != [llength $sinks] + 1} {
+    puts $skew_report [format "  %s: latest of %s at %.1f ps, kept (%d registers)" $driver $lane $time [llength $sinks]]
+    continue
+  }
+  set cx 0.0
+  set cy 0.0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set cx [expr {$cx + double($x) / [llength $sinks]}]
+    set cy [expr {$cy + double($y) / [llength $sinks]}]
+  }
+  set root [skew_root $inst]
+  set best ""
+  set best_distance 0
+  dict for {other other_lanes} $leaves {
+    if {$other eq $driver || ![dict exists $other_lanes $lane]} {
+      continue
+    }
+    set other_time [dict get $other_lanes $lane]
+    if {$other_time > $next} {
+      continue
+    }
+    set other_inst [$block findInst $other]
+    if {![string match BUF* [[$other_inst getMaster] getName]] || [skew_gated $other_inst] || [skew_root $other_inst] ne $root} {
+      continue
+    }
+    if {[llength [skew_sinks $other_inst]] + [llength $sinks] > $cts_cluster_size} {
+      continue
+    }
+    lassign [$other_inst getLocation] ox oy
+    set distance [expr {(abs($ox - $cx) + abs($oy - $cy)) / double($dbu)}]
+    if {$distance <= $skew_rehome_distance && ($best eq "" || $distance < $best_distance)} {
+      set best $other_inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts $skew_report [format "  %s: no ungated leaf within %.0f um in the window" $driver $skew_rehome_distance]
+    continue
+  }
+  lappend moves [list $inst $best $best_distance]
+  dict set bounds $lane $next
+  dict unset leaves $driver
+}
+puts $skew_report "upper bounds: $bounds"
+
+# EARLY LEAVES
+# Whole BUFx2 stages, enough to bring each leaf's mean over its lane's bound less the window.
+set needed [dict create]
+dict for {driver lanes} $leaves {
+  set need ""
+  dict for {lane time} $lanes {
+    if {$lane eq "other"} {
+      continue
+    }
+    set floor [expr {[dict get $bounds $lane] - $skew_window}]
+    set count [expr {$time >= $floor ? 0 : int(ceil(($floor - $time) / $skew_stage_delay))}]
+    if {$need eq "" || $count < $need} {
+      set need $count
+    }
+  }
+  dict set needed $driver [expr {$need eq "" ? 0 : $need}]
+}
+set added [skew_place_stages $needed]
+
+# The late leaves are dissolved last, once the plan no longer reads timing.
+set skew_rehomed 0
+foreach move $moves {
+  lassign $move inst best distance
+  set driver [$inst getName]
+  set target [[$best findITerm Y] getNet]
+  set sinks [skew_sinks $inst]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $target
+  }
+  set output [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr skew_rehomed [llength $sinks]
+  puts $skew_report [format "  %s: %d registers moved to %s, %.1f um away" $driver [llength $sinks] [$best getName] $distance]
+}
+report_worst_slack -max > /dev/null
+puts $skew_report [skew_line [format "after %d stages and %d registers moved (edited nets unannotated)" $added $skew_rehomed]]
+close $skew_report
+puts "eco: $skew_added clock stages\n[exec cat $reports/eco_clock_skew.txt]"
