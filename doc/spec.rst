@@ -269,8 +269,9 @@ The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps
 at 10.8 um, an M8 and M9 mesh of 1.6 um straps at 5.4 um for each rail, and M5
 straps over each SRAM that join its M4 supply pins. M9's sheet resistance is
 high, so the strap that takes a feed point carries that point's whole current
-to the next M8 crossing. The 5.4 um mesh halves that distance, where the
-first routed pass with a 10.8 um mesh read 1.98% of drop. For the static drop the
+to the next M8 crossing. The 5.4 um mesh halves that distance: the first
+routed pass with a 10.8 um mesh read 1.98% of drop, and the 5.4 um mesh reads
+1.35% on VDD and 1.27% on VSS (run ``ir-mesh``). For the static drop the
 block is fed at points on its M9 straps at a 40 um pitch for each rail, and
 each 256x64 macro is counted at 2.0 mW and each 256x128 macro at 3.5 mW. The
 limit is 2% of the supply per rail. The block is signed off flat, so the
