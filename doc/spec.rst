@@ -169,12 +169,15 @@ each. Once the tree is built, each scan chain is ordered between its two fixed
 ends from the latest leaf to the earliest, in bins of 25 ps at SS, so that a
 shift path rarely steps to a later clock and needs few hold buffers.
 
-Skew within a lane is not yet met. West of lane 0 the clock wires detour
-around the SRAM rows in global route, which the tree builder's estimate does
-not see. Delaying the early leaves on the placement estimate does not survive
-routing, and delaying them on global-route parasitics costs about 340 ps of
-insertion. The flow keeps the leaf balance (flow/clock_balance.tcl) with no
-rounds, so that it only reports the spread of the leaves.
+Skew within a lane is not yet met: 106.4, 70.0 and 79.3 ps at SS on the
+routed base, against 30 ps. The routed clock wires follow their Steiner trees;
+the spread comes from gated subtrees of a few registers that sit two cells
+nearer the port than the ungated leaves, and from entry-gate subtrees and
+split leaves that sit one or two cells further. Delaying early leaves on the
+placement estimate does not survive routing, so the flow keeps the leaf
+balance (flow/clock_balance.tcl) with no rounds, and the ECO stage repairs the
+skew on extracted parasitics instead (flow/clock_skew_eco.tcl): stronger
+buffers for late leaves and BUFx2 stages ahead of early ones.
 
 The SRAM clock pins are taken off before the tree is built, because the
 builder would otherwise put the SRAMs on a macro tree of their own, far from

@@ -126,3 +126,22 @@ where the macro interrupts the M5 to M7 straps below the mesh.
 
 .. image:: base_ir_vdd.png
 .. image:: base_ir_vss.png
+
+Outcome of the clock ECO's detailed route
+-----------------------------------------
+
+The incremental detailed route of the ECO stage (eight threads, 35 GB) read 3,868 violations
+after its first iteration and 1,509 after its second, and stopped 5 minutes into its third:
+
+::
+
+   [ERROR DRT-1231] Pin gen_lane\[1\].u_lane.u_setup.gen_particle\[1\].inverse_q\[0\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.u_setup.gen_particle\[1\].temp_q\[14\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 136 DRT-1231
+
+Both pins belong to flip-flops that the ECO did not touch, beside cells that legalization placed.
+No ECO database was written, so the routed result of the clock repair, its lane skew and the
+final database after the ECO round do not exist. The next attempt destroys the wires of every net
+on an instance next to a moved or new cell as well, so that the router can re-plan pin access
+there, and runs again. ``make final`` stops at the ECO stage until then; ``make final ECO=0``
+takes the routed database without it.

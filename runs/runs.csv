@@ -12,3 +12,6 @@ three-lanes,revb,3,place,81630,86331,54.99,43.5,0.0,not run,0.100,not run,11557,
 three-lanes-plain,base,3,place,81630,88826,50.00,-6.7,-9.9,not run,0.100,not run,11933,24.2,place-three-lanes.rst
 first-route,base,3,final,81616,93170,50.00,-1.9,-5.3,-12.3,0,0,12819,19.1,route-first-pass.rst
 closure-pass,base,3,route,81630,87529,50.00,-86.2,-2225.0,-15.6,0,not run,11637,21.2,base-closure.rst
+final-no-eco,base,3,final (ECO=0),81630,87529,50.00,-86.2,-2225.0,-15.6,0,not run,11637,21.2,base-skew-eco.rst
+ir-mesh,base,3,final (ECO=0),81630,87529,50.00,,,,,not run,,,base-skew-eco.rst
+skew-eco,base,3,eco stopped (DRT-1231),81630,,50.00,,,,,,,,base-skew-eco.rst

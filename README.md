@@ -11,13 +11,16 @@ outlines: the base revision and revision B (a shorter north edge).
 
 ![Routed base revision, cells and SRAMs of the routed database of run closure-pass](runs/base_routed.png)
 
-The design is **not signed off**. The base revision is rebuilt from a clean
-build folder by `make final VARIANT=base`, now with an ECO round on extracted
-parasitics between detailed route and fill. Skew within a lane is open: west
-of lane 0 the clock wires detour around the SRAM rows in global route, which
-the tree builder's estimate does not see (runs/base-closure.rst). Revision B
-has its own sign-off configuration, pin check and views, and stops before
-global route. What is open stands in signoff/pending and below.
+The design is **not signed off**. The base revision is routed with 0
+violations (run `closure-pass`). Its ECO round on extracted parasitics, which
+now also repairs clock skew within the lanes, stopped in detailed route with
+DRT-1231 on two untouched scan pins, so `make final VARIANT=base` stops at
+that stage and `make final ECO=0` takes the routed database without it.
+Skew within a lane is open at 106.4 / 70.0 / 79.3 ps at SS against 30 ps: the
+own clock check had read no wire parasitics and recorded about half of that
+(runs/base-skew-eco.rst). Revision B has its own sign-off configuration, pin
+check and views, and stops before global route. What is open stands in
+signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
 changed since). From here an RTL change needs a reason from a report, a
@@ -28,31 +31,34 @@ review or a failing test, and coverage runs in CI.
 The figures below come from run `closure-pass` (runs/runs.csv,
 runs/base-closure.rst): `make route VARIANT=base` with the flow of commit
 86ecf55 from an empty build folder, then `signoff run -D stage=5_route
---only slack,clocks,electrical` and the own clock check on the routed
-database, before the ECO round. Run `function` is `signoff run --only
-lock,design,bench,coverage,mutants` at the same commit. The ECO round of
-commit 2f53eef was still in detailed route when this was recorded. Figures on
-paths that touch an SRAM rest on its typical-only view and are estimates, as
-are power and IR drop (SRAM power from the specification's figures). Where a
-figure comes from the first routed pass (`first-route`,
-runs/route-first-pass.rst), the row says so.
+--only slack,clocks,electrical` on the routed database. Runs `final-no-eco`
+and `ir-mesh` (runs/base-skew-eco.rst) are `make final ECO=0` on that routed
+database with the flow of commit fd01d01, then a whole `signoff run` (ended
+by the out-of-memory killer after its `bench` check) and `signoff run --only
+ir,power`. The clock figures are the own clock check of commit 8b52179 on the
+same routed database. Run `function` is `signoff run --only
+lock,design,bench,coverage,mutants` at commit 86ecf55. Figures on paths that
+touch an SRAM rest on its typical-only view and are estimates, as are power
+and IR drop (SRAM power from the specification's figures). Where a figure
+comes from the first routed pass (`first-route`, runs/route-first-pass.rst),
+the row says so.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | -86.2 ps on 55 of 24,886 endpoints before the ECO round; +3.1 ps on extracted parasitics after its repair, not yet routed; open | signoff `slack` on 5_route, ECO report |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | -86.2 ps on 55 of 24,886 endpoints before the ECO round; +4.6 ps on extracted parasitics after the ECO's repair, whose route stopped (DRT-1231); open | signoff `slack` on 5_route, ECO report |
 | Hold at FF and TT | no violation | -15.6 ps FF (13 endpoints), -3.3 ps TT (2) before the ECO round; open | signoff `slack` on 5_route |
 | Shift mode, 100 MHz | no violation | hold as func, open | signoff `slack` on 5_route |
 | Slew, capacitance, port buffers | Liberty and SDC limits | port buffers pass; slew 0.354 ns on 27 pins at SS (limit 0.32), was 3.9 ns; open | signoff `electrical` on 5_route |
 | Clock-pin slew at TT | at most 60 ps | first pass 157.7 ps on 64 pins; not judged on this pass | signoff `clocks` (`first-route`) |
 | Port-register skew | 5% of the period or 30 ps | first pass 44.6 ps, passes; not judged on this pass | signoff `clocks` (`first-route`) |
-| Skew within a lane | 30 ps | 55.4 / 56.0 / 51.9 ps SS, 40.9 / 41.3 / 38.3 TT, 32.9 / 33.2 / 30.6 FF (lanes 0 / 1 / 2), open | own `check_clocks.tcl` on 5_route |
-| SRAM clock lead at FF | at least 50 ps | 46.7 ps least (lane 1, bank 2), open | own `check_clocks.tcl` on 5_route |
-| Clock insertion, clk_core | about 300 ps | 248 ps mean at SS (219 to 276) | own `check_clocks.tcl` on 5_route |
-| Static IR drop | 2% per rail | first pass 1.98% on the 10.8 um mesh; 5.4 um mesh not yet measured | signoff `ir` (`first-route`) |
-| Power | reported | first pass 86.5 mW (63.1 mW SRAMs) | signoff `power` (`first-route`) |
+| Skew within a lane | 30 ps | 106.4 / 70.0 / 79.3 ps SS, 79.8 / 51.5 / 57.6 TT, 64.1 / 40.9 / 44.8 FF (lanes 0 / 1 / 2), open | own `check_clocks.tcl` (commit 8b52179) on 5_route |
+| SRAM clock lead at FF | at least 50 ps | 72.2 ps least (front end), passes | own `check_clocks.tcl` (commit 8b52179) on 5_route |
+| Clock insertion, clk_core | about 300 ps | 387 ps mean at SS (349 to 466), 282 at TT | own `check_clocks.tcl` (commit 8b52179) on 5_route |
+| Static IR drop | 2% per rail | 1.35% VDD, 1.27% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` (run `ir-mesh`) |
+| Power | reported | 86.46 mW at TT (63.1 mW SRAMs) | signoff `power` (run `ir-mesh`) |
 | Detailed route | no violation | 0 after 7 iterations (1 h 52 min, 30.9 GB peak) | 5_route log |
-| DRC, LVS, routing, antennas | clean | first pass: no marker; not yet run on this pass | signoff (`first-route`) |
-| Equivalence, RTL match, gate-level bench | pass | first pass: pass; not yet run on this pass | signoff (`first-route`) |
+| DRC, LVS, routing, antennas | clean | LVS and grid pass on the final database before the ECO round; DRC not run on this pass (first pass: no marker); the kit has no antenna rules | signoff (run `final-no-eco`) |
+| Equivalence, RTL match, gate-level bench | pass | equivalence passes (run `final-no-eco`); gate-level bench first pass only | signoff (`final-no-eco`, `first-route`) |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` (run `function`) |
 | Lanes | 3 to 5 | 3 | synthesis count |
 | Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree | place_cells report |
@@ -150,18 +156,21 @@ Closed:
 
 Open (each stands in signoff/pending):
 
-- Skew within a lane, and the setup and hold misses it causes at global
-  route. The clock wires west of lane 0 detour around the SRAM rows; three
-  approaches in the tree did not close it (runs/base-closure.rst). The next
-  step is at the floorplan: clock resources across the SRAM rows.
-- The ECO round: on extracted parasitics it repaired setup from -86.2 ps to
-  +3.1 ps and hold at 21 endpoints, with no routing break, but its
-  incremental detailed route had not converged when this pass was recorded,
-  so neither the ECO database nor the final database, GDS and sign-off run of
-  this pass exist yet. Sign-off figures in the table are the first pass's
-  unless marked.
-- Static IR drop on the 5.4 um M8 and M9 mesh is not yet measured (it needs
-  the final database).
+- Skew within a lane, and the setup and hold misses it causes: 106.4 /
+  70.0 / 79.3 ps at SS on the routed database. The own clock check had timed
+  the routed tree without its wires and recorded 55.4 / 56.0 / 51.9 ps; it
+  now reads the extraction back as SPEF. The routed clock wires do not keep
+  the detours of global route; the spread comes from gated subtrees of
+  different depth. The ECO stage now repairs skew on extracted parasitics
+  (flow/clock_skew_eco.tcl: 19 buffers resized, 333 BUFx2 stages, then 758
+  hold buffers), but its detailed route stopped in the third iteration with
+  DRT-1231 on two untouched scan pins, so no ECO database, final database
+  after the ECO round or whole sign-off run of it exists
+  (runs/base-skew-eco.rst).
+- Sign-off on the final database before the ECO round (run `final-no-eco`)
+  passed size, structure, placement, design, crossings, grid, equivalence,
+  LVS, parasitics, corners and the bench, and failed slack and electrical as
+  listed above; it was ended before DRC, clocks and the gate-level bench.
 - Revision B stops before global route: its global route overflows by one
-  track in one cell west of lane 0, the same region as the clock detours.
+  track in one cell at (27.9, 40.5) um, the mouth of the front-end channel.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
