@@ -73,7 +73,10 @@ source flow/clock_skew_eco.tcl
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+# The whole design is routed again below, which moves setup slack by a few picoseconds either
+# way, so setup is repaired to a margin that covers it.
+set eco_reroute_setup_margin 8           ;# ps
+repair_timing -setup -skip_pin_swap -setup_margin [expr {max($eco_setup_margin, $eco_reroute_setup_margin)}]
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -setup_margin 0 -hold_margin [expr {max($eco_hold_margin, $skew_hold_margin)}] -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_buffers]
@@ -100,8 +103,14 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # WIRES TO REDO
-# Every net that gained or lost a pin, or one of whose cells moved or changed master, loses its
-# wires and is routed again.
+# Nets that gained or lost a pin, or one of whose cells moved or changed master, are counted.
+# Every signal and clock wire is then destroyed and routed again from the incremental global
+# route's guides. Destroying only the touched nets' wires stopped the router in its third
+# iteration with DRT-1231 (a pin without access point) on scan pins of cells the ECO had not
+# touched: pin access runs again over the whole design, and the kept wires of untouched nets
+# reached pins whose access had changed next to legalized cells. The router's ECO pass already
+# assigned tracks for every net and took as long as a first route, so the whole route costs no
+# more time, and it leaves no wire at a stale access point.
 set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,7 +118,8 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
-set redone 0
+set touched_nets 0
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -124,12 +134,13 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  incr touched_nets $touched
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr redone
+    incr destroyed
   }
 }
-puts $eco_report "changed_cells $changed_insts nets_rerouted $redone"
+puts $eco_report "changed_cells $changed_insts nets_touched $touched_nets wires_destroyed $destroyed"
 
 # ROUTE
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
