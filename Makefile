@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn gplace place cts grt route eco final picture check ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn gplace place cts grt route eco eco-vt final picture check ci-flow clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -49,6 +49,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+eco-vt: $(BUILD)/5_eco_vt.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png
 picture: $(BUILD)/3_place.png
 
@@ -145,10 +146,17 @@ $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.hash
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/5_eco_extract.log | (grep -E '^eco|Error' || true)
 	openroad -threads 8 -no_init -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco.log | (grep -E '^eco|Error' || true)
 
+# Setup misses left by the ECO round's route, closed by threshold swaps that keep every wire.
+$(BUILD)/stamps/eco_vt.hash: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_vt.tcl $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
+	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_eco_vt.log | (grep -E '^eco_vt|^swap|Error' || true)
+
 # FILL, FINAL DATABASE AND GDS
 # ECO=0 takes the routed database as it stands, to judge a route without the ECO round.
 ECO ?= 1
-FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco.odb)
+FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_vt.odb)
 
 $(BUILD)/stamps/final.hash: $(FINAL_INPUT) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(ROUTE_INPUTS),$(VARIANT) $(ECO))
