@@ -170,14 +170,15 @@ ends from the latest leaf to the earliest, in bins of 25 ps at SS, so that a
 shift path rarely steps to a later clock and needs few hold buffers.
 
 Skew within a lane is not yet met: 106.4, 70.0 and 79.3 ps at SS on the
-routed base, against 30 ps. The routed clock wires follow their Steiner trees;
-the spread comes from gated subtrees of a few registers that sit two cells
-nearer the port than the ungated leaves, and from entry-gate subtrees and
-split leaves that sit one or two cells further. Delaying early leaves on the
-placement estimate does not survive routing, so the flow keeps the leaf
-balance (flow/clock_balance.tcl) with no rounds, and the ECO stage repairs the
-skew on extracted parasitics instead (flow/clock_skew_eco.tcl): stronger
-buffers for late leaves and BUFx2 stages ahead of early ones.
+routed base before its ECO round, and 44.3, 33.6 and 32.9 ps at SS after it
+(run ``eco-route``), against 30 ps. The routed clock wires follow their
+Steiner trees; the spread comes from gated subtrees of a few registers that
+sit two cells nearer the port than the ungated leaves, and from entry-gate
+subtrees and split leaves that sit one or two cells further. Delaying early
+leaves on the placement estimate does not survive routing, so the flow keeps
+the leaf balance (flow/clock_balance.tcl) with no rounds, and the ECO stage
+repairs the skew on extracted parasitics instead (flow/clock_skew_eco.tcl):
+stronger buffers for late leaves and BUFx2 stages ahead of early ones.
 
 The SRAM clock pins are taken off before the tree is built, because the
 builder would otherwise put the SRAMs on a macro tree of their own, far from
@@ -274,7 +275,8 @@ straps over each SRAM that join its M4 supply pins. M9's sheet resistance is
 high, so the strap that takes a feed point carries that point's whole current
 to the next M8 crossing. The 5.4 um mesh halves that distance: the first
 routed pass with a 10.8 um mesh read 1.98% of drop, and the 5.4 um mesh reads
-1.35% on VDD and 1.27% on VSS (run ``ir-mesh``). For the static drop the
+1.35% on VDD and 1.27% on VSS (run ``ir-mesh``), and 1.34% and 1.27% after
+the ECO round (run ``eco-route``). For the static drop the
 block is fed at points on its M9 straps at a 40 um pitch for each rail, and
 each 256x64 macro is counted at 2.0 mW and each 256x128 macro at 3.5 mW. The
 limit is 2% of the supply per rail. The block is signed off flat, so the

@@ -141,7 +141,6 @@ after its first iteration and 1,509 after its second, and stopped 5 minutes into
 
 Both pins belong to flip-flops that the ECO did not touch, beside cells that legalization placed.
 No ECO database was written, so the routed result of the clock repair, its lane skew and the
-final database after the ECO round do not exist. The next attempt destroys the wires of every net
-on an instance next to a moved or new cell as well, so that the router can re-plan pin access
-there, and runs again. ``make final`` stops at the ECO stage until then; ``make final ECO=0``
-takes the routed database without it.
+final database after the ECO round were not measured in this run. The next attempt destroyed
+every wire and routed the whole design again from the incremental guides, which routed clean
+(run ``eco-route``, runs/base-eco-route.rst).

@@ -15,3 +15,4 @@ closure-pass,base,3,route,81630,87529,50.00,-86.2,-2225.0,-15.6,0,not run,11637,
 final-no-eco,base,3,final (ECO=0),81630,87529,50.00,-86.2,-2225.0,-15.6,0,not run,11637,21.2,base-skew-eco.rst
 ir-mesh,base,3,final (ECO=0),81630,87529,50.00,,,,,not run,,,base-skew-eco.rst
 skew-eco,base,3,eco stopped (DRT-1231),81630,,50.00,,,,,,,,base-skew-eco.rst
+eco-route,base,3,final,81616,93936,50.00,3.5,0.0,0.5,0,0,12357,20.2,base-eco-route.rst
