@@ -17,7 +17,9 @@
 set skew_late_share 0.99                 ;# leaves above this share of a lane's registers are late
 set skew_bound_share 1.0                 ;# the lane's upper bound once late leaves are resized
 set skew_window 20.0                     ;# ps at SS below the bound; the limit is 30 at each corner
-set skew_stage_delay 17.5                ;# ps at SS for one BUFx2 stage ahead of a leaf driver
+set skew_stage_delay 20.0                ;# ps at SS for one BUFx2 stage ahead of a leaf driver, as
+                                         ;# routed and extracted (17.5 planned; run eco-route read 20
+                                         ;# to 21 on staged leaves)
 set skew_rehome_sinks 8                  ;# registers at most in a late leaf that is dissolved
 set skew_rehome_distance 30.0            ;# um from its registers' centre to the leaf that takes them
 set skew_hold_margin 10.0                ;# ps, the ECO's hold margin after these edits (see below)

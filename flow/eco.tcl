@@ -68,10 +68,15 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
 source flow/clock_skew_eco.tcl
+source flow/clock_slew_eco.tcl
+# The whole design is routed again below. In run eco-route two single-load nets of about 150 um,
+# repaired here to just under the slew limit, came out 2.6% over it at SS once routed again, so
+# slew is repaired with a margin.
+set eco_slew_margin 10                   ;# percent of the limit
 # test_mode is held at 0 in the functional constraints, and repair skips a net under case
 # analysis, so its tree is freed for the design repair alone (slew and capacitance).
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 # The whole design is routed again below, which moves setup slack by a few picoseconds either
 # way, so setup is repaired to a margin that covers it.
