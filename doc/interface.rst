@@ -221,7 +221,9 @@ Potential output
 A lane keeps the results of its last two pairs until they are sent. When the
 potential stream is stalled and those places are taken, the lane stops at the
 start of its next pair and counts a stall cycle for every cycle it waits. Potentials of one lane leave in record
-order. Lanes are served round robin.
+order. Lanes are served round robin, and a lane with nothing to send takes no
+turn. While potentials wait and ``pot_ready`` is high, one is sent every
+second core cycle.
 
 Leaf-done events
 ----------------
@@ -232,6 +234,8 @@ A read of that leaf through the expansion port accepted after the event
 returns the complete sum. Events of one lane leave in record order. Leaf-done
 events are held with the results of their pair, and a stalled
 ``leaf_done_`` stream stops the lane in the same way. No event is raised in M2P.
+The lanes are merged as for potentials, with one event sent every second core
+cycle while events wait and ``leaf_done_ready`` is high.
 
 Expansion port
 --------------

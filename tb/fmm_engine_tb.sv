@@ -15,6 +15,8 @@ module fmm_engine_tb;
   localparam int GOLDEN_LEAVES = LANES * LANE_SLOTS < 64 ? LANES * LANE_SLOTS : 64;
   localparam int LANE_QUEUES = 4;  // per-lane queue arrays padded to a power of two for the same reason
   localparam int EXP_LIMIT = 16;
+  localparam int PAIR_CYCLES = 180;
+  localparam int MERGE_GAP = 2;  // core cycles between transfers of a merge that has results waiting
   localparam int COPY_AGE = 40;
   localparam int HISTORY = 256;
   localparam int HREADY_GRACE = 8;  // fabric cycles after release for a held transfer
@@ -3036,6 +3038,180 @@ module fmm_engine_tb;
       error("bench: no two lanes' events left within two cycles of each other");
   endtask
 
+  // TEST: MERGE RATE
+
+  // Ready is held low until every lane of the round has filled its output slots. Once it rises, the waiting
+  // results must leave at the merge rate, and a lane with nothing to send must not cost a turn.
+  task automatic check_drain(bit m2p, int expected, string name);
+    longint times [$];
+    for (int l = 0; l < LANES; l++) begin
+      if (m2p)
+        foreach (potential_time[l][i])
+          times.push_back(potential_time[l][i]);
+      else
+        foreach (leaf_done_time[l][i])
+          times.push_back(leaf_done_time[l][i]);
+    end
+    times.sort();
+    if (times.size() != expected)
+      error($sformatf("%s: %0d transfers after ready rose, expected %0d", name, times.size(), expected));
+    for (int i = 1; i < times.size(); i++)
+      if (times[i] - times[i - 1] > MERGE_GAP)
+        error($sformatf("%s: transfer %0d follows the one before after %0d cycles, with results waiting", name, i,
+                        times[i] - times[i - 1]));
+  endtask
+
+  task automatic drain_round(bit m2p, int leaves [$], string name);
+    int pairs;
+    pairs = (leaves.size() + 1) / 2;
+    clear_timing();
+    if (m2p)
+      pot_ready_percent = 0;
+    else
+      leaf_done_ready_percent = 0;
+    foreach (leaves[i])
+      send(random_record(leaves[i], 1, i == leaves.size() - 1));
+    while (part_queue.size() > 0 || part_valid)
+      core_wait(1);
+    core_wait(PAIR_CYCLES * (pairs + 2));
+    timing_capture = 1'b1;
+    pot_ready_percent = 100;
+    leaf_done_ready_percent = 100;
+    wait_results();
+    timing_capture = 1'b0;
+    check_drain(m2p, leaves.size(), name);
+  endtask
+
+  task automatic test_merge_rate();
+    int leaves [$];
+
+    range_leaves(leaves, 0, 18);
+    configure(MODE_P2M, 8);
+    clear_leaves(leaves);
+
+    // lane 0 alone, three pairs
+    drain_round(1'b0, '{0, 3, 6, 9, 12, 15}, "leaf-done of lane 0");
+    wait_batch_done();
+
+    // lanes 0 and 2, lane 1 empty
+    drain_round(1'b0, '{0, 2, 3, 5, 6, 8, 9, 11}, "leaf-done of lanes 0 and 2");
+    wait_batch_done();
+
+    // every lane
+    drain_round(1'b0, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, "leaf-done of every lane");
+    wait_batch_done();
+    check_leaves(leaves);
+
+    for (int i = 0; i < 6; i++)
+      load_leaf(i, 1 << 12);
+    exp_wait_idle();
+    configure(MODE_M2P, 8);
+    drain_round(1'b1, '{0, 3, 0, 3, 0, 3}, "potentials of lane 0");
+    wait_batch_done();
+    drain_round(1'b1, '{0, 2, 3, 5, 0, 2, 3, 5}, "potentials of lanes 0 and 2");
+    wait_batch_done();
+    check_counters();
+  endtask
+
+  // TEST: CORE RESET AT THE END OF A PAIR
+
+  // Each round places the core reset one cycle later across the last terms of every lane's second pair,
+  // then every lane must run a pair of its own and the counters must agree. Only particle a of each pair
+  // ends its leaf, which gives one event per pair to time the reset from. The second pair's leaves are read
+  // back in every round, so that the words left by a cut read-modify-write are judged and the model stays exact.
+  task automatic test_pair_end_reset();
+    int leaves [$];
+    int second [$];
+    int cycles;
+    longint target;
+
+    range_leaves(leaves, 0, 4 * LANES);
+    range_leaves(second, 2 * LANES, 2 * LANES);
+    configure(MODE_P2M, 8);
+    clear_leaves(leaves);
+
+    for (int offset = -12; offset <= 0; offset++) begin
+      clear_timing();
+      timing_capture = 1'b1;
+      foreach (leaves[i])
+        send(random_record(leaves[i], leaves[i] % (2 * LANES) < LANES, i == leaves.size() - 1));
+      cycles = 0;
+      while (leaf_done_time[1].size() == 0 && cycles < 4 * PAIR_CYCLES) begin
+        core_wait(1);
+        cycles++;
+      end
+      timing_capture = 1'b0;
+      if (leaf_done_time[1].size() == 0) begin
+        error("no leaf-done event from lane 1 before the reset");
+        return;
+      end
+
+      target = leaf_done_time[1][0] + PAIR_CYCLES + offset;
+      while (core_cycle < target)
+        @(negedge clk_core);
+      #(0.05 * core_period);
+      pulse_resets(1'b1, 1'b0);
+      wait_settled();
+
+      // one pair in every lane
+      for (int i = 0; i < 2 * LANES; i++)
+        send(random_record(i, 1, i == 2 * LANES - 1));
+      wait_results(4000);
+      wait_batch_done();
+      check_leaves(second);
+    end
+    check_leaves(leaves);
+    check_counters();
+  endtask
+
+  // TEST: RECORDS IN AN OPEN BUFFER
+
+  // Records of a batch stay in the filling buffer until its end arrives. The engine is busy meanwhile,
+  // and a configuration written then waits for the batch. Each case runs once in each buffer.
+  task automatic test_open_batch();
+    logic [31:0] status;
+
+    for (int i = 0; i < 4; i++)
+      load_leaf(i, 1 << 12);
+    exp_wait_idle();
+    configure(MODE_M2P, 8);
+    arm_interrupts();
+
+    // busy with an M2P record held
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      send(random_record(0, 0, 0));
+      while (part_queue.size() > 0 || part_valid)
+        core_wait(1);
+      fabric_wait(COPY_AGE + 8);
+      reg_read(REG_STATUS, status);
+      if (status[1] !== 1'b1)
+        error($sformatf("STATUS busy reads 0 with a record held in buffer %0d", buffer));
+      send(random_record(1, 0, 1));
+      wait_results();
+      wait_batch_done();
+    end
+
+    // a mode change waits for the batch in the buffer
+    clear_leaves('{0, 1, 2, 3});
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      configure(MODE_P2M, 8);
+      send(random_record(2 * buffer, 1, 0));
+      while (part_queue.size() > 0 || part_valid)
+        core_wait(1);
+      reg_write(REG_CTRL, MODE_M2P | 32'h80);
+      fabric_wait(COPY_AGE + 8);
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b1)
+        error($sformatf("STATUS cfg_pending reads 0 with a batch open in buffer %0d", buffer));
+      send(random_record(2 * buffer + 1, 1, 1));
+      wait_results();
+      wait_config_applied();
+      wait_batch_done();
+    end
+    check_leaves('{0, 1, 2, 3});
+    check_counters();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3051,6 +3227,9 @@ module fmm_engine_tb;
       "records": test_records();
       "test_mode": test_test_mode();
       "leaf_done": test_leaf_done();
+      "merge_rate": test_merge_rate();
+      "pair_end_reset": test_pair_end_reset();
+      "open_batch": test_open_batch();
       default: error($sformatf("bench: unknown test %s", name));
     endcase
   endtask
