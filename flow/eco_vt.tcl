@@ -139,8 +139,97 @@ while {$swaps < $vt_max_swaps} {
   }
 }
 
+puts $report "setup swaps $swaps"
+
+# LAST HOLD MISSES BY THRESHOLD SWAP
+# The ECO round's hold repair times the clock nets it has just edited without their wires, so
+# registers behind a split or staged leaf can come out short of hold once routed. SLVT cells on
+# those paths go back to LVT, which slows them with no wire touched. RVT cells have no abstract in
+# this flow, so LVT is the slowest flavour at hand. A swap is kept only when it raises its
+# endpoint's hold slack and leaves the worst setup slack at SS no lower than it was or than the
+# setup target.
+set vt_hold_target 1.0                   ;# ps at each corner
+
+proc hold_slack {pin corner} {
+  set ends [find_timing_paths -to $pin -path_delay min -corner $corner]
+  if {[llength $ends] == 0} {
+    error "eco_vt: no hold path to [get_full_name $pin]"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# The LVT master of an SLVT cell, or nothing.
+proc lvt_master {inst} {
+  set name [get_property $inst ref_name]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slow]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$slow]
+  if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} {
+    return ""
+  }
+  return $slow
+}
+
+set hold_swaps 0
+set hold_tried [dict create]
+while {$hold_swaps < $vt_max_swaps} {
+  set paths {}
+  foreach corner $lib_corners {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $vt_hold_target] {
+      set cells {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend paths [list $corner [get_full_name [get_property $end endpoint]] [lrange $cells 1 end]]
+    }
+  }
+  if {[llength $paths] == 0} {
+    break
+  }
+  set progress 0
+  foreach path $paths {
+    lassign $path corner endpoint_name cells
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {[llength $endpoint] == 0} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    foreach name $cells {
+      if {[dict exists $hold_tried $name]} {
+        continue
+      }
+      set inst [get_cells $name]
+      set slow [lvt_master $inst]
+      if {$slow eq ""} {
+        continue
+      }
+      dict set hold_tried $name 1
+      set fast [get_property $inst ref_name]
+      set hold_before [hold_slack $endpoint $corner]
+      set setup_floor [expr {min([worst SS max], $vt_setup_target)}]
+      replace_cell $inst $slow
+      set hold_after [hold_slack $endpoint $corner]
+      if {$hold_after > $hold_before && [worst SS max] >= $setup_floor} {
+        incr hold_swaps
+        set progress 1
+        puts $report [format "hold swap %s %s -> %s endpoint %s %s hold_ps %.1f -> %.1f" $name $fast $slow \
+          $endpoint_name $corner $hold_before $hold_after]
+      } else {
+        replace_cell $inst $fast
+      }
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+puts $report "hold swaps $hold_swaps"
+
 report_parasitic_annotation > $reports/eco_vt_annotation_after.txt
-puts $report "swaps $swaps"
 puts $report [slack_line after]
 close $report
 puts "eco_vt: [exec cat $reports/eco_vt.txt]"
@@ -157,4 +246,9 @@ if {$unannotated_before ne $unannotated_after} {
 }
 if {[worst SS max] < 0} {
   error "eco_vt: setup at SS still [format %.1f [worst SS max]] ps after $swaps swaps"
+}
+foreach corner $lib_corners {
+  if {[worst $corner min] < 0} {
+    puts [format "eco_vt: hold at %s still %.1f ps after %d swaps" $corner [worst $corner min] $hold_swaps]
+  }
 }
