@@ -4,8 +4,10 @@
 # their wires: in run eco-route their BUFx12 drivers switched in 13 to 24 ps, while the far pins
 # of leaves that span 40 to 50 um saw 62 to 73 ps. A stronger driver does not shorten the wire, so
 # each such leaf is split in two across its longer side: the driver keeps one half, and a copy
-# of it, fed from the same net, takes the other. Each of the two is placed at the centre of its
-# half and legalized with the other new and changed cells.
+# of it, fed like the driver, takes the other. Each of the two is placed at the centre of its
+# half and legalized with the other new and changed cells. In run eco-split the copy hung on the
+# last BUFx2 skew stage beside the driver, and that stage, driving two leaf buffers, made both
+# halves 30 to 40 ps late.
 # A leaf net whose pins the skew repair has just edited has lost its extracted parasitics and
 # reads too fast here; the report lists the nets that were judged, so that such a net shows.
 
@@ -92,7 +94,30 @@ dict for {name slew} $slew_nets {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $copy_net setNonDefaultRule [$net getNonDefaultRule]
   }
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  # The copy gets its own chain of as many skew stages as the driver has ahead of it, from the net
+  # that feeds the first of them, so that each stage still drives one leaf buffer.
+  set feed [[$driver findITerm A] getNet]
+  set stages 0
+  while {[$feed getFirstOutput] ne "NULL"} {
+    set stage [[$feed getFirstOutput] getInst]
+    if {![string match clock_skew_eco_* [$stage getName]]} {
+      break
+    }
+    set feed [[$stage findITerm A] getNet]
+    incr stages
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  for {set index 0} {$index < $stages} {incr index} {
+    set stage [odb::dbInst_create $block $skew_stage_master ${copy_name}_stage_$index]
+    set stage_net [odb::dbNet_create $block ${copy_name}_stage_${index}_net]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $feed
+    [$stage findITerm Y] connect $stage_net
+    $stage setLocation $driver_x $driver_y
+    $stage setPlacementStatus PLACED
+    set feed $stage_net
+  }
+  [$copy findITerm A] connect $feed
   [$copy findITerm Y] connect $copy_net
   foreach sink $move {
     set iterm [lindex $sink 0]
@@ -112,6 +137,7 @@ dict for {name slew} $slew_nets {
   incr slew_split
   puts $slew_report [format "  %s %.1f ps: %d pins over %.1f x %.1f um, %d moved to %s" $name $slew \
     [llength $sinks] [expr {$span_x / double($dbu)}] [expr {$span_y / double($dbu)}] [llength $move] $copy_name]
+  puts $slew_report [format "    %s fed through %d stages of its own" $copy_name $stages]
 }
 puts $slew_report "$slew_split leaf nets split"
 close $slew_report

@@ -69,14 +69,16 @@ set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
 source flow/clock_skew_eco.tcl
 source flow/clock_slew_eco.tcl
-# The whole design is routed again below. In run eco-route two single-load nets of about 150 um,
-# repaired here to just under the slew limit, came out 2.6% over it at SS once routed again, so
-# slew is repaired with a margin.
+# The whole design is routed again below, so slew is repaired with a margin. Single-load nets of
+# 145 to 165 um from the wire buffers of earlier repair missed the limit by up to 8% at SS once
+# routed again (runs eco-route and eco-split), whatever their slew before, so no wire is left
+# longer than 100 um.
 set eco_slew_margin 10                   ;# percent of the limit
+set eco_max_wire_length 100              ;# um
 # test_mode is held at 0 in the functional constraints, and repair skips a net under case
 # analysis, so its tree is freed for the design repair alone (slew and capacitance).
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 # The whole design is routed again below, which moves setup slack by a few picoseconds either
 # way, so setup is repaired to a margin that covers it.
