@@ -16,3 +16,6 @@ final-no-eco,base,3,final (ECO=0),81630,87529,50.00,-86.2,-2225.0,-15.6,0,not ru
 ir-mesh,base,3,final (ECO=0),81630,87529,50.00,,,,,not run,,,base-skew-eco.rst
 skew-eco,base,3,eco stopped (DRT-1231),81630,,50.00,,,,,,,,base-skew-eco.rst
 eco-route,base,3,final,81616,93936,50.00,3.5,0.0,0.5,0,0,12357,20.2,base-eco-route.rst
+eco-split,base,3,final,81616,93842,50.00,3.2,0.0,-2.8,0,0,12350,20.21,base-eco-split.rst
+revb-current-flow,revb,3,grt stopped (overflow 620),81616,,54.99,-491.1,,-66.3,620,not run,,,revb-grt-corner.rst
+revb-corner-blockage,revb,3,grt stopped (GRT-0228),81616,,54.99,,,,82,not run,,,revb-grt-corner.rst

@@ -9,22 +9,23 @@ particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines: the base revision and revision B (a shorter north edge).
 
-![Routed base revision, cells and SRAMs of the final database of run eco-route](runs/base_routed.png)
+![Routed base revision, cells and SRAMs of the final database of run eco-split](runs/base_routed.png)
 
 The design is **not signed off**. The base revision is routed, repaired on
-extracted parasitics, routed again with 0 violations, and its whole sign-off
-run after the ECO round (run `eco-route`, runs/base-eco-route.rst) passes
-every timing item (setup +3.5 ps at SS, hold +0.5 ps at FF), DRC, LVS,
-equivalence, IR drop and the gate-level bench. Three classes stay open:
-clock-pin slew at TT on four leaf nets (73.1 ps against 60), slew at SS on
-two long single-load nets (0.328 ns against 0.32), and the own check of skew
-within a lane at SS (44.3 / 33.6 / 32.9 ps against 30; it was 106.4 / 70.0 /
-79.3 before the ECO round). That run's verdict reads SIGNOFF FAIL only
-because the pending row of slack, which no longer failed, was still listed;
-the row is removed, and `signoff run --only lock,slack,clocks,electrical` on
-the same database then reads slack as passed. Revision B has its own
-sign-off configuration, pin check and views, and stops before global route.
-What is open stands in signoff/pending and below.
+extracted parasitics, and routed again with 0 violations. Its latest whole
+sign-off run (run `eco-split`, runs/base-eco-split.rst) passes setup (+3.2 ps
+at SS), clock-pin slew, port skew, DRC, LVS, equivalence, IR drop and the
+gate-level bench, and fails hold by 2.8 ps at FF on 11 record registers of
+lane 0 and slew on 4 long single-load nets (0.346 ns against 0.32 at SS). The
+run before it (run `eco-route`, runs/base-eco-route.rst) passed every timing
+item and failed clock-pin slew and slew on 2 nets. Skew within a lane, an own
+check, is open in both: 68.6 / 35.1 / 31.3 ps at SS in run `eco-split` and
+44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30. The ECO stage of the
+committed flow (commit 99fd0c9) carries the fixes for the split leaf and the
+long nets that run `eco-split` showed, and has not yet been run to the end.
+Revision B stops at global route: with the committed scripts it overflows by
+620 tracks where its second particle buffer meets lane 0's south-west bank
+(runs/revb-grt-corner.rst). What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
 changed since). From here an RTL change needs a reason from a report, a
@@ -32,47 +33,49 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The figures below come from run `eco-route` (runs/runs.csv,
-runs/base-eco-route.rst) unless the row names another: `make final
+The figures below come from run `eco-split` (runs/runs.csv,
+runs/base-eco-split.rst) unless the row names another: `make final
 VARIANT=base` from the routed database of run `closure-pass` with the flow of
-commit a530545 (ECO stage, threshold-swap stage, fill and GDS), then `signoff
-run signoff/fmm_engine.toml --record` on the final database (runs/signoff.csv
-holds its figures), `make own-checks`, `make scan-sim` and `make four-state`.
-Run `closure-pass` (runs/base-closure.rst) is `make route VARIANT=base` with
-the flow of commit 86ecf55 from an empty build folder. Run `function` is
-`signoff run --only lock,design,bench,coverage,mutants` at commit 86ecf55.
+commit 08fa1d3 (ECO stage, threshold-swap stage with its hold pass, fill and
+GDS), then `signoff run signoff/fmm_engine.toml --record` on the final
+database (runs/signoff.csv holds its figures), `make own-checks`, `make
+scan-sim` and `make four-state`. Run `eco-route` is the same from the flow of
+commit a530545 (runs/base-eco-route.rst). Run `closure-pass`
+(runs/base-closure.rst) is `make route VARIANT=base` with the flow of commit
+86ecf55 from an empty build folder. Run `function` is `signoff run --only
+lock,design,bench,coverage,mutants` at commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.514 ps (was -86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
-| Hold at FF and TT | no violation | +0.518 ps FF, +5.388 ps TT, passes | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +528.6 ps, hold as func, passes | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | port buffers and capacitance pass; slew 0.3284 and 0.3254 ns on 2 pins at SS (limit 0.32), was 27 pins; open | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 73.1 ps on 42 of 11,742 pins, four leaf nets (first pass 157.7 ps on 64); open | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | 35.5 ps clk_core at SS (limit 62.5), 42.1 ps clk_fabric (limit 125), passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 44.3 / 33.6 / 32.9 ps SS, 33.4 / 27.0 / 24.6 TT, 27.8 / 23.4 / 19.7 FF (lanes 0 / 1 / 2), open at SS and in lane 0 at TT | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 70.3 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 406.5 ps mean at SS (349 to 444), 295.4 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.3364% VDD, 1.2727% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.2 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | -2.772 ps FF on 11 endpoints, -0.778 ps SS on 2, +0.295 ps TT, all on lane 0 record registers; open (run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +529.8 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | port buffers and capacitance pass; slew 0.3462 ns at SS on 4 pins, 0.3369 ns at TT on 1 (limit 0.32); open (run `eco-route`: 0.3284 ns on 2) | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 47.4 ps worst, passes after the ECO stage split five leaf nets (run `eco-route`: 73.1 ps on 42 pins) | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | 51.5 ps clk_core at SS (limit 62.5), 34.2 ps clk_fabric (limit 125), passes | signoff `clocks` |
+| Skew within a lane | 30 ps | 68.6 / 35.1 / 31.3 ps SS, 45.5 / 28.3 / 24.2 TT, 33.8 / 23.9 / 19.6 FF (lanes 0 / 1 / 2); open (best, run `eco-route`: 44.3 / 33.6 / 32.9 SS) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 70.8 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 405.7 ps mean at SS (349.5 to 467.2), 294.8 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.3331% VDD, 1.2729% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
 | Power | reported | 86.7 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 44 min, 35.3 GB peak) | 5_eco log |
+| Detailed route | no violation | 0 after 7 iterations in the ECO round (2 h 1 min, 35.1 GB peak) | 5_eco log |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` (run `function`) |
 | Lanes | 3 to 5 | 3 | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 93,936 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 93,842 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base) | 35,703.9 um2 | floorplan log |
-| SLVT share | at most 28% of instances | 20.20% in the final database, none in the clock tree or the flip-flops | own `check_vt.tcl` |
+| SLVT share | at most 28% of instances | 20.21% in the final database, none in the clock tree or the flip-flops | own `check_vt.tcl` |
 | Coverage | 90% of lines and branches | 99.8%, 99.7% | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (27 of 30 at a release) | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | placed; pin check and floorplan check pass; global route overflows by one | own `check_pins.tcl`, grt report |
+| Revision B | every target above | placed; pin check and floorplan check pass; global route overflows by 620 tracks with the committed scripts, 82 with corner blockages (not committed) | own `check_pins.tcl`, runs/revb-grt-corner.rst |
 
 ## Size and LANES
 
@@ -144,44 +147,62 @@ Closed:
 - Specification, interface and arithmetic, with the model's range analysis
   and error bounds, and the planned size corrected from synthesis.
 - RTL at full size, `LANES` = 3, frozen at commit c47dd76.
-- Testbench written from the specification, with three extra runs that kill
-  two more mutants; coverage and mutants meet their bars, and coverage runs
-  in CI. Each serious design-review row names a run in CI or `make signoff`.
+- Testbench written from the specification, with six extra runs that
+  catch every mutant of the last draw (30 of 30, 20 of 20 in control);
+  coverage and mutants meet their bars, and coverage runs in CI. Each
+  serious design-review row names a run in CI or `make signoff`.
 - Constraints by mode, synthesis, scan, floorplan, power grid, placement,
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
   0 violations.
-- Base revision, sign-off after the ECO round (run `eco-route`): every
-  timing item at SS, TT and FF in both modes, DRC, LVS, equivalence, IR drop,
-  power, the bench and the gate-level bench pass; SRAM clock lead, the
-  threshold mix, the floorplan rules, scan shift and four-state pass in the
-  own checks.
+- Base revision after the ECO round (runs `eco-route` and `eco-split`):
+  setup at SS in both modes, DRC, LVS, equivalence, IR drop, power, the
+  bench and the gate-level bench pass in both runs; hold passed in run
+  `eco-route` and clock-pin slew passes in run `eco-split`. SRAM clock lead,
+  the threshold mix, the floorplan rules, scan shift and four-state pass in
+  the own checks.
 - `test_mode` and `scan_en` trees and a buffer at every port, built in the
   flow; the split of wide clock leaves; scan chains ordered by clock arrival
   (hold buffers after the tree 1,379, against 8,832 in the first pass).
 - Revision B: its own sign-off configuration (accepted by `lock` and
   `design` in CI), `[frozen]` table, outline goal, feed points and pin check
   (passes on its placed database).
-- Hand-off views (`make views`), written for the base revision from the
-  final database of run `eco-route` (not committed), and integration notes
-  with generated pin tables.
+- Hand-off views (`make views`) and integration notes with generated pin
+  tables. The views on this machine were written from the final database of
+  run `eco-route` and were not written again for run `eco-split` (not
+  committed in either case).
 
 Open (each stands in signoff/pending):
 
-- Skew within a lane (own check): 44.3 / 33.6 / 32.9 ps at SS and 33.4 ps
-  in lane 0 at TT against 30 ps, on the final database after the ECO round;
-  106.4 / 70.0 / 79.3 ps at SS before it. The clock repair of the ECO stage
-  (flow/clock_skew_eco.tcl: 19 buffers resized, 333 BUFx2 stages) plans on
-  arrivals that cannot see the edited nets and in whole stages of 17.5 ps.
-  The next attempt is a second repair on the ECO database's extraction with
-  a finer step (runs/base-eco-route.rst).
-- Clock-pin slew at TT (signoff `clocks`): 73.1 ps against 60 on 42 pins of
-  four leaf nets of 8 to 17 registers, two of them on clk_fabric.
-- Slew at SS (signoff `electrical`): 0.3284 and 0.3254 ns against 0.32 on
-  two single-load nets of about 150 um from the west edge. The ECO stage
-  repairs slew before routing every net again, with no margin.
-- runs/signoff.csv is recorded from run `eco-route`, whose verdict is
-  SIGNOFF FAIL, not from a passing run.
-- Revision B stops before global route: its global route overflows by one
-  track in one cell at (27.9, 40.5) um, the mouth of the front-end channel.
+- Hold (signoff `slack`), run `eco-split`: -2.772 ps at FF on 11 endpoints
+  and -0.778 ps at SS on 2, all on lane 0's record registers behind a clock
+  leaf that the ECO stage split. The copy of that leaf hung on a BUFx2 skew
+  stage shared with its driver, and both halves came out 30 to 40 ps late.
+  The threshold-swap stage took hold from -4.2 ps with 14 SLVT to LVT swaps
+  and has no slower flavour left. The committed ECO stage feeds each copy
+  through skew stages of its own.
+- Slew (signoff `electrical`), run `eco-split`: 0.3462 ns at SS on 4 pins
+  against 0.32, each at the end of a single-load net of 145 to 165 um from a
+  wire buffer of earlier repair. The reroute of the ECO round sets their
+  slew, so a 10% slew margin before it did not hold. The committed ECO stage
+  leaves no wire longer than 100 um.
+- Skew within a lane (own check): 68.6 / 35.1 / 31.3 ps at SS in run
+  `eco-split`, best 44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30.
+  The ECO stage's clock repair plans its BUFx2 stages on the routed
+  extraction but cannot time the nets it edits. In run `eco-route` staged
+  leaves moved 20 to 21 ps a stage against 17.5 planned (now 20), and
+  unstaged leaves under the same gates came out 5 to 12 ps early, because lighter BUFx2 inputs replaced their siblings' leaf
+  buffers on the shared nets.
+- runs/signoff.csv is recorded from run `eco-split`, whose verdict is
+  SIGNOFF FAIL (slack; clocks only because its pending row, now removed, no
+  longer failed; electrical open).
+- Revision B stops at global route. With the committed scripts it overflows
+  by 620 tracks in 121 gcells where its second particle buffer meets lane
+  0's south-west bank, which closes the passage that the base keeps on M1 to
+  M4 (runs/revb-grt-corner.rst). Corner blockages took it to 82 tracks and
+  then stopped in repair with GRT-0228; that change is not committed.
+- The testbench's scoreboard (`retire_through`) removes a lane's later
+  pending records when both records of a pair end their leaf and a reset
+  cuts a later pair; the `pair_end_reset` run avoids that case, and the
+  scoreboard is not yet fixed.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
