@@ -165,8 +165,24 @@ Next
 - The copy of a split leaf must be fed like its driver: through its own chain of as many skew
   stages, from the net that feeds the first of them, so that each stage drives one leaf buffer as
   the plan assumed. flow/clock_slew_eco.tcl does that from commit 99fd0c9.
-- Design repair in the ECO stage leaves no wire longer than 100 um from commit 99fd0c9. In the
-  run of that flow started here, it inserted 600 buffers on 598 nets; that run was not finished
-  in time to be recorded.
+- Design repair in the ECO stage leaves no wire longer than 100 um from commit 99fd0c9.
+
+Run eco-wire
+------------
+
+``make eco VARIANT=base`` with the flow of commit 99fd0c9, from the same routed database. Design
+repair inserted 600 buffers on 598 nets for the wire limit, 1,687 cells were legalized, and the
+route reached 0 violations. Its closing figures on its own extraction
+(build/base/reports/eco.txt) are far worse than run eco-split's:
+
+::
+
+   changed_cells 1687 nets_touched 3138 wires_destroyed 89272
+   violations 0
+   after SS setup_ps -66.1 hold_ps -18.5 TT setup_ps 65.4 hold_ps -17.4 FF setup_ps 143.2 hold_ps -21.2
+
+Setup at TT fell from +199.9 to +65.4 ps and at FF from +298.8 to +143.2 ps, which points at a
+change that slows many paths rather than at the split leaves alone. The cause was not analysed,
+and the threshold-swap stage, final and sign-off were not run on this database.
 - Hold repair still times an edited clock net without its wires, which the 10 ps margin is meant
   to cover.

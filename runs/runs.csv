@@ -19,3 +19,4 @@ eco-route,base,3,final,81616,93936,50.00,3.5,0.0,0.5,0,0,12357,20.2,base-eco-rou
 eco-split,base,3,final,81616,93842,50.00,3.2,0.0,-2.8,0,0,12350,20.21,base-eco-split.rst
 revb-current-flow,revb,3,grt stopped (overflow 620),81616,,54.99,-491.1,,-66.3,620,not run,,,revb-grt-corner.rst
 revb-corner-blockage,revb,3,grt stopped (GRT-0228),81616,,54.99,,,,82,not run,,,revb-grt-corner.rst
+eco-wire,base,3,eco (not signed off),81616,,50.00,-66.1,,-21.2,0,not run,,,base-eco-split.rst

@@ -21,8 +21,11 @@ run before it (run `eco-route`, runs/base-eco-route.rst) passed every timing
 item and failed clock-pin slew and slew on 2 nets. Skew within a lane, an own
 check, is open in both: 68.6 / 35.1 / 31.3 ps at SS in run `eco-split` and
 44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30. The ECO stage of the
-committed flow (commit 99fd0c9) carries the fixes for the split leaf and the
-long nets that run `eco-split` showed, and has not yet been run to the end.
+committed flow (commit 99fd0c9) feeds the split leaf's copy through its own
+skew stages and leaves no wire longer than 100 um. Its one run (run
+`eco-wire`) routed with 0 violations but read SS setup -66.1 ps and FF hold
+-21.2 ps on its own extraction, far worse than run `eco-split`; its cause is
+not yet found, and that database was not signed off.
 Revision B stops at global route: with the committed scripts it overflows by
 620 tracks where its second particle buffer meets lane 0's south-west bank
 (runs/revb-grt-corner.rst). What is open stands in signoff/pending and below.
@@ -205,4 +208,10 @@ Open (each stands in signoff/pending):
   pending records when both records of a pair end their leaf and a reset
   cuts a later pair; the `pair_end_reset` run avoids that case, and the
   scoreboard is not yet fixed.
+- Run `eco-wire` (the ECO stage of commit 99fd0c9, runs/base-eco-split.rst):
+  0 routing violations, then SS setup -66.1 ps, TT +65.4 ps, and hold -18.5
+  / -17.4 / -21.2 ps at SS / TT / FF on the ECO stage's own extraction,
+  against -8.6 ps and -4.2 ps in run `eco-split`. Design repair inserted 600
+  buffers on 598 nets for the 100 um wire limit. The threshold-swap stage,
+  final and sign-off were not run on it, and the cause is not yet found.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
