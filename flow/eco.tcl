@@ -69,17 +69,25 @@ set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
 source flow/clock_skew_eco.tcl
 source flow/clock_slew_eco.tcl
-# The whole design is routed again below, so slew is repaired with a margin. Single-load nets of
-# 145 to 165 um from the wire buffers of earlier repair missed the limit by up to 8% at SS once
-# routed again (runs eco-route and eco-split), whatever their slew before, so no wire is left
-# longer than 100 um.
+
+# PARASITICS OF EDITED NETS
+# A net made by the clock edits, or by repair below, has no extracted wire, and read as a bare pin
+# load it hid 30 to 40 ps of clock lateness from hold repair in run eco-split. Every net is
+# estimated from placement, then the extraction is read again over the nets that it covers, so
+# that only new nets keep the estimate and repair estimates the nets that it changes.
+estimate_parasitics -placement
+foreach corner $lib_corners {
+  read_spef -corner $corner $build/5_route.spef
+}
+
+# The whole design is routed again below, so slew is repaired with a margin.
 set eco_slew_margin 10                   ;# percent of the limit
-set eco_max_wire_length 100              ;# um
 # test_mode is held at 0 in the functional constraints, and repair skips a net under case
 # analysis, so its tree is freed for the design repair alone (slew and capacitance).
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
+source flow/long_wire_eco.tcl
 # The whole design is routed again below, which moves setup slack by a few picoseconds either
 # way, so setup is repaired to a margin that covers it.
 set eco_reroute_setup_margin 8           ;# ps
