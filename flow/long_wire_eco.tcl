@@ -51,7 +51,7 @@ set long_wire_report [open $reports/eco_long_wires.txt w]
 puts $long_wire_report "single-load nets over $long_wire_length um with slew over $long_wire_slew ps: [llength $long_wire_nets]"
 foreach entry $long_wire_nets {
   lassign $entry net load length slew x y load_name
-  insert_buffer -buffer_cell [get_lib_cells $long_wire_buffer] -net [sta::find_net [string map {\\ {}} [$net getName]]] \
+  insert_buffer -buffer_cell [lindex [get_lib_cells $long_wire_buffer] 0] -net [sta::find_net [string map {\\ {}} [$net getName]]] \
     -location [list $x $y] -buffer_name long_wire_eco_ -net_name long_wire_eco_net_
   set repeater [[[$load getNet] getFirstOutput] getInst]
   if {[[$repeater getMaster] getName] ne $long_wire_buffer} {
