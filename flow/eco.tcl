@@ -70,16 +70,6 @@ global_route -start_incremental
 source flow/clock_skew_eco.tcl
 source flow/clock_slew_eco.tcl
 
-# PARASITICS OF EDITED NETS
-# A net made by the clock edits, or by repair below, has no extracted wire, and read as a bare pin
-# load it hid 30 to 40 ps of clock lateness from hold repair in run eco-split. Every net is
-# estimated from placement, then the extraction is read again over the nets that it covers, so
-# that only new nets keep the estimate and repair estimates the nets that it changes.
-estimate_parasitics -placement
-foreach corner $lib_corners {
-  read_spef -corner $corner $build/5_route.spef
-}
-
 # The whole design is routed again below, so slew is repaired with a margin.
 set eco_slew_margin 10                   ;# percent of the limit
 # test_mode is held at 0 in the functional constraints, and repair skips a net under case
