@@ -70,6 +70,33 @@ global_route -start_incremental
 source flow/clock_skew_eco.tcl
 source flow/clock_slew_eco.tcl
 
+# WIRE LOAD OF NEW CLOCK NETS
+# Nets made by the clock edits have no extracted wire, and read as bare pin loads they hid clock
+# lateness from hold repair in run eco-split. Each gets the capacitance of its half perimeter at
+# the platform's clock wire estimate until the closing extraction. A placement estimate cannot
+# serve here, because with the incremental global route open, setup repair then builds its trees
+# from global routes and stops (RSZ-0074).
+set clock_wire_cap 0.1445                ;# fF per um
+set clock_loaded_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $net_before [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set sta_net [sta::find_net [string map {\\ {}} [$net getName]]]
+  set_load -wire_load [expr {$half_perimeter * $clock_wire_cap}] $sta_net
+  lappend clock_loaded_nets $sta_net
+}
+puts $eco_report "new clock nets given a wire load: [llength $clock_loaded_nets]"
+
 # The whole design is routed again below, so slew is repaired with a margin.
 set eco_slew_margin 10                   ;# percent of the limit
 # test_mode is held at 0 in the functional constraints, and repair skips a net under case
@@ -158,6 +185,9 @@ write_db $build/5_eco.odb
 # RESULT
 # The database is written first, since extraction drops the router's patches. The patched wires
 # are extracted again for the closing figures.
+foreach sta_net $clock_loaded_nets {
+  set_load -wire_load 0 $sta_net
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_eco.spef
