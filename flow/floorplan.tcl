@@ -138,6 +138,23 @@ foreach cell $banks {
   }
 }
 
+# LANE 0 CORNER
+# Cells are kept out of a strip on each side of the corner where the east particle buffer meets
+# lane 0's south-west bank. In revision B the two macros close M1 to M4 there, and the wires
+# leaving the west zone need the room to climb to M6 and spread out over the macros. The boxes
+# stop short of the row end caps.
+if {$variant eq "revb"} {
+  set corner_keepout 10.0
+  set corner_x [expr {$buffer_east_x + $buffer_width}]
+  set buffer_y0 [expr {$core_y1 - $buffer_height}]
+  set bank_y1 [expr {$core_y0 + $bank_height}]
+  set endcap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+  set row_end [expr {floor(($lanes_x0 - $macro_halo) / $site_width + 1e-9) * $site_width - $endcap_width}]
+  set row_start [expr {[snap_up [expr {$corner_x + $macro_halo}] $site_width] + $endcap_width}]
+  create_blockage -region [list [expr {$corner_x - $corner_keepout}] $core_y0 $row_end $buffer_y0]
+  create_blockage -region [list $row_start $bank_y1 [expr {$lanes_x0 + $corner_keepout}] [expr {$bank_y1 + $corner_keepout}]]
+}
+
 # PIN SLOTS
 # Pin tracks under a power strap are skipped, so that no pin runs into a strap end at the core
 # edge. Positions use the revision B outline where it is the tighter one, so that west, east and

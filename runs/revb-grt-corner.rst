@@ -1,11 +1,12 @@
 Revision B global route at the lane 0 corner
 ============================================
 
-Two runs of revision B from its cached placed database (build/revb/3_place.odb), outside make,
-with the stage scripts of commit 2f1087d: run ``revb-current-flow``
+Runs of revision B outside make. The first two start from its cached placed database
+(build/revb/3_place.odb) with the stage scripts of commit 2f1087d: run ``revb-current-flow``
 builds the clock tree and global route with the scripts as committed, and run
 ``revb-corner-blockage`` tries placement blockages at the corner where the overflow sits. Neither
-reaches a clean global route. Figures come from the two runs' 4_cts.log and 5_grt.log.
+reaches a clean global route. The three keep-out runs at the end start from the floorplan, and
+each reaches global route with no overflow. Figures come from the runs' stage logs.
 
 Recorded overflow was out of date
 ---------------------------------
@@ -78,11 +79,43 @@ bank. The repair step then stopped in its incremental route with GRT-0228 on an 
 (2.3, 90) um over the first buffer, far from the blockages. The value 65534 reads as a usage
 count that went below zero; its cause was not found. The change is not committed.
 
-Next
-----
+Keep-outs on both sides of the corner
+-------------------------------------
 
-- A blockage over the whole strip of the west zone beside the bank (x of about 35 to 44.4 um) so
-  that the entry array is placed east of the corner, judged by the entry cells west of the corner
-  and the corner's overflow at global route.
-- Otherwise the particle buffers of revision B must stand lower or narrower, which moves a
-  channel width or pin clearance of the floorplan rules and needs the owner's decision.
+Three more runs (``revb-keepout-1`` to ``revb-keepout-3``) rebuilt revision B from the floorplan
+with the scripts of commit 73825bc, each with two revision-B-only blockages: one over the west
+zone's strip beside the bank, from the row end caps westward, over the whole bank height, and one
+over the west end of lane 0's band above the south bank. Run ``revb-keepout-3`` is what the
+floorplan script now does: both boxes 10 um deep (x 35.61 to 44.442 um, y 2.16 to 40.608 um, and
+x 46.818 to 55.63 um, y 44.16 to 54.16 um), 428 um2 out of 20,694 um2 of free core area. Starting
+utilization stays 54.99%. The base floorplan written by the edited script is byte-identical to
+the committed base's (sha256 377c1d49...).
+
+=================================  ===============  ===============  ===============
+Figure                             revb-keepout-1   revb-keepout-2   revb-keepout-3
+=================================  ===============  ===============  ===============
+West strip, band box               10.6 um, 10x10   16 um, 8 um      10 um, 10 um
+Global route overflow (tracks)     0                0                0
+Extra GRT iterations, wire (um)    28, 772,766      36, 788,602      30, 773,837
+SS setup / hold at global route    -33.6 / -0.7 ps  -110.7 / -32.0  -47.7 / 2.2 ps
+FF hold at global route            -12.9 ps         -41.6 ps         -31.9 ps
+Entry cells west of the corner     35               not counted      69
+=================================  ===============  ===============  ===============
+
+::
+
+   Total          3691624       1096026           29.69%             0 /  0 /  0
+   grt: SS setup_ps -47.7 hold_ps 2.2
+   grt: no overflow
+
+With cells held back on both sides, global placement moves lane 0's entry array east of the
+corner, and the nets that cross the wall of the two macros spread along it: 813 nets' guides
+cross x = 45.62 um in run ``revb-keepout-1``, against 942 before. A second run of
+``revb-keepout-1`` gave byte-identical 4_cts.odb and 5_grt.odb. GRT-0228 did not come back in
+four runs. The floorplan check and the pin check against the base pass on run
+``revb-keepout-3``. Stage times on four threads: global placement 8 min, clock tree 6 min,
+global route 14 min, 2.9 GB peak.
+
+Not checked: detailed route, the ECO round and sign-off of revision B, and shift timing of the
+scan ports at x 44.4 to 44.6 um, whose port buffers now sit west of the strip. Zero overflow
+came after about 30 of the 50 extra iterations, so the margin of the route is not measured.

@@ -20,3 +20,6 @@ eco-split,base,3,final,81616,93842,50.00,3.2,0.0,-2.8,0,0,12350,20.21,base-eco-s
 revb-current-flow,revb,3,grt stopped (overflow 620),81616,,54.99,-491.1,,-66.3,620,not run,,,revb-grt-corner.rst
 revb-corner-blockage,revb,3,grt stopped (GRT-0228),81616,,54.99,,,,82,not run,,,revb-grt-corner.rst
 eco-wire,base,3,eco (not signed off),81616,,50.00,-66.1,,-21.2,0,not run,,,base-eco-split.rst
+revb-keepout-1,revb,3,grt,81616,,54.99,-33.6,,-0.7,0,not run,,,revb-grt-corner.rst
+revb-keepout-2,revb,3,grt,81616,,54.99,-110.7,,-32.0,0,not run,,,revb-grt-corner.rst
+revb-keepout-3,revb,3,grt,81616,,54.99,-47.7,,2.2,0,not run,,,revb-grt-corner.rst
