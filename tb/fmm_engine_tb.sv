@@ -412,6 +412,12 @@ module fmm_engine_tb;
   int done_previous_lane = -1;
   int done_close = 0;
 
+  // The second event of a pair whose first event has retired it, while later records of the lane are
+  // pending, and the core resets that cut such a later record.
+  int shared_pair_events = 0;
+  int shared_pair_cuts = 0;
+  int lane_shared_pair_next [LANES];  // oldest pending record at that event
+
   // CONFIGURATION AND REGISTER SHADOW
 
   logic [31:0] ctrl_register = '0;
@@ -617,9 +623,27 @@ module fmm_engine_tb;
   function automatic void retire_through(int lane, int id);
     int last;
     int record;
+    bit pending;
     last = id;
     if (!records[id].second && records[id].partner >= 0)
       last = records[id].partner;
+
+    // Both records of the pair ended their leaf, and the first event already retired the pair. The
+    // records still pending belong to later pairs, which only their own events or a reset retire.
+    pending = 1'b0;
+    foreach (lane_p2m_pending[lane][i])
+      if (lane_p2m_pending[lane][i] == last)
+        pending = 1'b1;
+    if (!pending) begin
+      if (records[id].partner < 0 || !records[records[id].partner].fields.leaf_last)
+        error($sformatf("bench: leaf-done for leaf %0d finds its pair already retired", records[id].fields.leaf));
+      if (lane_p2m_pending[lane].size() > 0) begin
+        shared_pair_events++;
+        lane_shared_pair_next[lane] = lane_p2m_pending[lane][0];
+      end
+      return;
+    end
+
     while (lane_p2m_pending[lane].size() > 0) begin
       record = lane_p2m_pending[lane].pop_front();
       for (int k = 0; k < TERMS; k++)
@@ -807,6 +831,10 @@ module fmm_engine_tb;
       exp_completed[exp_current_id] = 1'b1;
     exp_in_progress = 1'b0;
     for (int l = 0; l < LANES; l++) begin
+      foreach (lane_p2m_pending[l][i])
+        if (lane_p2m_pending[l][i] == lane_shared_pair_next[l])
+          shared_pair_cuts++;
+      lane_shared_pair_next[l] = -1;
       expected_potentials[l].delete();
       expected_leaf_done[l].delete();
       lane_p2m_pending[l].delete();
@@ -1726,6 +1754,7 @@ module fmm_engine_tb;
       lane_batch_count[l] = 0;
       lane_open_record[l] = -1;
       lane_record_total[l] = 0;
+      lane_shared_pair_next[l] = -1;
     end
     for (int i = 0; i < HISTORY; i++) begin
       history_records[i] = 0;
@@ -3116,52 +3145,71 @@ module fmm_engine_tb;
   // TEST: CORE RESET AT THE END OF A PAIR
 
   // Each round places the core reset one cycle later across the last terms of every lane's second pair,
-  // then every lane must run a pair of its own and the counters must agree. Only particle a of each pair
-  // ends its leaf, which gives one event per pair to time the reset from. The second pair's leaves are read
+  // then every lane must run a pair of its own and the counters must agree. In the first sweep only
+  // particle a of each pair ends its leaf, which gives one event per pair to time the reset from. In the
+  // second sweep both records of the first pair end their leaf, so its second event arrives while the
+  // second pair is running, and one more round cuts that pair halfway. The second pair's leaves are read
   // back in every round, so that the words left by a cut read-modify-write are judged and the model stays exact.
+  task automatic pair_end_round(int leaves [$], int second [$], int offset, bit shared);
+    int cycles;
+    longint target;
+    bit leaf_last;
+
+    clear_timing();
+    timing_capture = 1'b1;
+    foreach (leaves[i]) begin
+      leaf_last = leaves[i] % (2 * LANES) < LANES || (shared && leaves[i] < 2 * LANES);
+      send(random_record(leaves[i], leaf_last, i == leaves.size() - 1));
+    end
+    cycles = 0;
+    while (leaf_done_time[1].size() == 0 && cycles < 4 * PAIR_CYCLES) begin
+      core_wait(1);
+      cycles++;
+    end
+    timing_capture = 1'b0;
+    if (leaf_done_time[1].size() == 0) begin
+      error("no leaf-done event from lane 1 before the reset");
+      return;
+    end
+
+    target = leaf_done_time[1][0] + PAIR_CYCLES + offset;
+    while (core_cycle < target)
+      @(negedge clk_core);
+    #(0.05 * core_period);
+    pulse_resets(1'b1, 1'b0);
+    wait_settled();
+
+    // one pair in every lane
+    for (int i = 0; i < 2 * LANES; i++)
+      send(random_record(i, 1, i == 2 * LANES - 1));
+    wait_results(4000);
+    wait_batch_done();
+    check_leaves(second);
+  endtask
+
   task automatic test_pair_end_reset();
     int leaves [$];
     int second [$];
-    int cycles;
-    longint target;
 
     range_leaves(leaves, 0, 4 * LANES);
     range_leaves(second, 2 * LANES, 2 * LANES);
     configure(MODE_P2M, 8);
     clear_leaves(leaves);
 
-    for (int offset = -12; offset <= 0; offset++) begin
-      clear_timing();
-      timing_capture = 1'b1;
-      foreach (leaves[i])
-        send(random_record(leaves[i], leaves[i] % (2 * LANES) < LANES, i == leaves.size() - 1));
-      cycles = 0;
-      while (leaf_done_time[1].size() == 0 && cycles < 4 * PAIR_CYCLES) begin
-        core_wait(1);
-        cycles++;
-      end
-      timing_capture = 1'b0;
-      if (leaf_done_time[1].size() == 0) begin
-        error("no leaf-done event from lane 1 before the reset");
-        return;
-      end
+    for (int offset = -12; offset <= 0; offset++)
+      pair_end_round(leaves, second, offset, 1'b0);
 
-      target = leaf_done_time[1][0] + PAIR_CYCLES + offset;
-      while (core_cycle < target)
-        @(negedge clk_core);
-      #(0.05 * core_period);
-      pulse_resets(1'b1, 1'b0);
-      wait_settled();
+    // both records of the first pair end their leaf
+    pair_end_round(leaves, second, -PAIR_CYCLES / 2, 1'b1);
+    for (int offset = -12; offset <= 0; offset++)
+      pair_end_round(leaves, second, offset, 1'b1);
 
-      // one pair in every lane
-      for (int i = 0; i < 2 * LANES; i++)
-        send(random_record(i, 1, i == 2 * LANES - 1));
-      wait_results(4000);
-      wait_batch_done();
-      check_leaves(second);
-    end
     check_leaves(leaves);
     check_counters();
+    $display("second events of a retired pair with later records pending: %0d, cut by a core reset: %0d",
+             shared_pair_events, shared_pair_cuts);
+    if (shared_pair_cuts == 0)
+      error("bench: no core reset cut a pair that followed a pair with two events");
   endtask
 
   // TEST: RECORDS IN AN OPEN BUFFER

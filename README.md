@@ -26,9 +26,11 @@ skew stages and leaves no wire longer than 100 um. Its one run (run
 `eco-wire`) routed with 0 violations but read SS setup -66.1 ps and FF hold
 -21.2 ps on its own extraction, far worse than run `eco-split`; its cause is
 not yet found, and that database was not signed off.
-Revision B stops at global route: with the committed scripts it overflows by
-620 tracks where its second particle buffer meets lane 0's south-west bank
-(runs/revb-grt-corner.rst). What is open stands in signoff/pending and below.
+Revision B reaches global route with no overflow (run `revb-keepout-3`,
+runs/revb-grt-corner.rst), after its floorplan keeps cells back on both sides
+of the corner where its second particle buffer meets lane 0's south-west
+bank. Its detailed route, ECO round and sign-off have not been run.
+What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
 changed since). From here an RTL change needs a reason from a report, a
@@ -78,7 +80,7 @@ figures).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | placed; pin check and floorplan check pass; global route overflows by 620 tracks with the committed scripts, 82 with corner blockages (not committed) | own `check_pins.tcl`, runs/revb-grt-corner.rst |
+| Revision B | every target above | global route with no overflow (run `revb-keepout-3`, SS setup -47.7 ps at global route); pin check and floorplan check pass; detailed route, ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
 
 ## Size and LANES
 
@@ -153,7 +155,14 @@ Closed:
 - Testbench written from the specification, with six extra runs that
   catch every mutant of the last draw (30 of 30, 20 of 20 in control);
   coverage and mutants meet their bars, and coverage runs in CI. Each
-  serious design-review row names a run in CI or `make signoff`.
+  serious design-review row names a run in CI or `make signoff`. When both
+  records of a pair end their leaf, the scoreboard retires the pair once; the
+  `pair_end_reset` run reaches that case under a core reset (42 second events,
+  40 of them followed by a cut pair) and fails with the scoreboard as it was
+  before (expansion reads of lane 0's cut pair). With that run the bench
+  passes all 16 runs, coverage reads 99.82% of lines and 99.75% of branches,
+  and mutants 30 of 30 and 20 of 20 (sign-off items bench, coverage and
+  mutants run alone on the bench of this commit).
 - Constraints by mode, synthesis, scan, floorplan, power grid, placement,
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
@@ -199,15 +208,12 @@ Open (each stands in signoff/pending):
 - runs/signoff.csv is recorded from run `eco-split`, whose verdict is
   SIGNOFF FAIL (slack; clocks only because its pending row, now removed, no
   longer failed; electrical open).
-- Revision B stops at global route. With the committed scripts it overflows
-  by 620 tracks in 121 gcells where its second particle buffer meets lane
-  0's south-west bank, which closes the passage that the base keeps on M1 to
-  M4 (runs/revb-grt-corner.rst). Corner blockages took it to 82 tracks and
-  then stopped in repair with GRT-0228; that change is not committed.
-- The testbench's scoreboard (`retire_through`) removes a lane's later
-  pending records when both records of a pair end their leaf and a reset
-  cuts a later pair; the `pair_end_reset` run avoids that case, and the
-  scoreboard is not yet fixed.
+- Revision B reaches global route with no overflow (run `revb-keepout-3`)
+  once its floorplan keeps cells 10 um back on both sides of the corner
+  where its second particle buffer meets lane 0's south-west bank, which
+  closes the passage that the base keeps on M1 to M4. Its detailed route, ECO
+  round and sign-off have not been run, since a detailed route needs 31 to
+  36 GB and the base revision's ECO round held the machine.
 - Run `eco-wire` (the ECO stage of commit 99fd0c9, runs/base-eco-split.rst):
   0 routing violations, then SS setup -66.1 ps, TT +65.4 ps, and hold -18.5
   / -17.4 / -21.2 ps at SS / TT / FF on the ECO stage's own extraction,
