@@ -116,6 +116,26 @@ four runs. The floorplan check and the pin check against the base pass on run
 ``revb-keepout-3``. Stage times on four threads: global placement 8 min, clock tree 6 min,
 global route 14 min, 2.9 GB peak.
 
+Run ``revb-make`` is ``make grt VARIANT=revb`` with the floorplan of commit f556f45 in the
+build cache. Its floorplan and placed database are byte-identical to run ``revb-keepout-3``'s,
+but the detailed placement after the clock tree mirrored one instance more (``Mirrored 27217
+instances`` against 27216), and its global route ended differently:
+
+::
+
+   Total          3691623       1096180           29.69%             0 /  0 /  0
+   grt: SS setup_ps -102.8 hold_ps -35.7
+   Error: grt.tcl, 54 grt: global route overflows, see build/revb/reports/grt_congestion.rpt
+   comment: capacity:27 usage:28 overflow:1
+   bbox = (27.9300, 40.4700) - (28.5000, 41.0400) on Layer -
+
+The first global route is clean, and the incremental route after repair leaves one track of
+vertical overflow in one gcell at the south-west corner of the second particle buffer, the same
+gcell as the overflow recorded before commit 86ecf55. The keep-outs therefore clear the corner
+beside the bank but leave revision B one track from a clean route, and a one-instance difference
+in legalization decides it. That difference between two runs of the same scripts on the same
+database was not explained.
+
 Not checked: detailed route, the ECO round and sign-off of revision B, and shift timing of the
 scan ports at x 44.4 to 44.6 um, whose port buffers now sit west of the strip. Zero overflow
 came after about 30 of the 50 extra iterations, so the margin of the route is not measured.

@@ -23,3 +23,4 @@ eco-wire,base,3,eco (not signed off),81616,,50.00,-66.1,,-21.2,0,not run,,,base-
 revb-keepout-1,revb,3,grt,81616,,54.99,-33.6,,-0.7,0,not run,,,revb-grt-corner.rst
 revb-keepout-2,revb,3,grt,81616,,54.99,-110.7,,-32.0,0,not run,,,revb-grt-corner.rst
 revb-keepout-3,revb,3,grt,81616,,54.99,-47.7,,2.2,0,not run,,,revb-grt-corner.rst
+revb-make,revb,3,grt stopped (overflow 1),81616,,54.99,-102.8,,-35.7,1,not run,,,revb-grt-corner.rst

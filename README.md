@@ -26,10 +26,13 @@ skew stages and leaves no wire longer than 100 um. Its one run (run
 `eco-wire`) routed with 0 violations but read SS setup -66.1 ps and FF hold
 -21.2 ps on its own extraction, far worse than run `eco-split`; its cause is
 not yet found, and that database was not signed off.
-Revision B reaches global route with no overflow (run `revb-keepout-3`,
-runs/revb-grt-corner.rst), after its floorplan keeps cells back on both sides
-of the corner where its second particle buffer meets lane 0's south-west
-bank. Its detailed route, ECO round and sign-off have not been run.
+Revision B reached global route with no overflow in run `revb-keepout-3`
+(runs/revb-grt-corner.rst), after its floorplan keeps cells back on both
+sides of the corner where its second particle buffer meets lane 0's
+south-west bank; `make grt VARIANT=revb` on the same placed database (run
+`revb-make`) ended with one track of overflow after repair at the buffer's
+south-west corner. Its detailed route, ECO round and sign-off have not been
+run.
 What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
@@ -80,7 +83,7 @@ figures).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | global route with no overflow (run `revb-keepout-3`, SS setup -47.7 ps at global route); pin check and floorplan check pass; detailed route, ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
+| Revision B | every target above | global route with no overflow in run `revb-keepout-3` (SS setup -47.7 ps), one track after repair in run `revb-make` (-102.8 ps); pin check and floorplan check pass; detailed route, ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
 
 ## Size and LANES
 
@@ -208,12 +211,16 @@ Open (each stands in signoff/pending):
 - runs/signoff.csv is recorded from run `eco-split`, whose verdict is
   SIGNOFF FAIL (slack; clocks only because its pending row, now removed, no
   longer failed; electrical open).
-- Revision B reaches global route with no overflow (run `revb-keepout-3`)
-  once its floorplan keeps cells 10 um back on both sides of the corner
-  where its second particle buffer meets lane 0's south-west bank, which
-  closes the passage that the base keeps on M1 to M4. Its detailed route, ECO
-  round and sign-off have not been run, since a detailed route needs 31 to
-  36 GB and the base revision's ECO round held the machine.
+- Revision B's global route. Its floorplan keeps cells 10 um back on both
+  sides of the corner where its second particle buffer meets lane 0's
+  south-west bank, which closes the passage that the base keeps on M1 to M4.
+  Run `revb-keepout-3` then routed globally with no overflow, but `make grt
+  VARIANT=revb` from the same placed database (run `revb-make`) left one
+  track of overflow after repair at the buffer's south-west corner
+  (27.9, 40.5 um); the two differ by one mirrored instance after the clock
+  tree. Its detailed route, ECO round and sign-off have not been run, since a
+  detailed route needs 31 to 36 GB and the base revision's ECO round held
+  the machine.
 - Run `eco-wire` (the ECO stage of commit 99fd0c9, runs/base-eco-split.rst):
   0 routing violations, then SS setup -66.1 ps, TT +65.4 ps, and hold -18.5
   / -17.4 / -21.2 ps at SS / TT / FF on the ECO stage's own extraction,
