@@ -9,23 +9,17 @@ particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines: the base revision and revision B (a shorter north edge).
 
-![Routed base revision, cells and SRAMs of the final database of run eco-split](runs/base_routed.png)
+![Routed base revision, cells and SRAMs of the final database of run eco-long](runs/base_routed.png)
 
 The design is **not signed off**. The base revision is routed, repaired on
 extracted parasitics, and routed again with 0 violations. Its latest whole
-sign-off run (run `eco-split`, runs/base-eco-split.rst) passes setup (+3.2 ps
-at SS), clock-pin slew, port skew, DRC, LVS, equivalence, IR drop and the
-gate-level bench, and fails hold by 2.8 ps at FF on 11 record registers of
-lane 0 and slew on 4 long single-load nets (0.346 ns against 0.32 at SS). The
-run before it (run `eco-route`, runs/base-eco-route.rst) passed every timing
-item and failed clock-pin slew and slew on 2 nets. Skew within a lane, an own
-check, is open in both: 68.6 / 35.1 / 31.3 ps at SS in run `eco-split` and
-44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30. The ECO stage of the
-committed flow (commit 99fd0c9) feeds the split leaf's copy through its own
-skew stages and leaves no wire longer than 100 um. Its one run (run
-`eco-wire`) routed with 0 violations but read SS setup -66.1 ps and FF hold
--21.2 ps on its own extraction, far worse than run `eco-split`; its cause is
-not yet found, and that database was not signed off.
+sign-off run (run `eco-long`, runs/base-eco-long.rst) passes setup (+5.0 ps
+at SS), slew and capacitance, clock-pin slew, port skew, DRC, LVS,
+equivalence, IR drop, the bench, mutants and the gate-level bench, and fails
+hold at FF only, by 2.0 ps on 11 endpoints of lane 0. Its verdict is SIGNOFF
+FAIL because the pending row for slew no longer failed; that row is now
+removed. Skew within a lane, an own check, is open: 52.5 / 36.5 / 31.3 ps at
+SS against 30 (best at SS so far 44.3 / 33.6 / 32.9 ps in run `eco-route`).
 Revision B reached global route with no overflow in run `revb-keepout-3`
 (runs/revb-grt-corner.rst), after its floorplan keeps cells back on both
 sides of the corner where its second particle buffer meets lane 0's
@@ -41,16 +35,17 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The figures below come from run `eco-split` (runs/runs.csv,
-runs/base-eco-split.rst) unless the row names another: `make final
+The figures below come from run `eco-long` (runs/runs.csv,
+runs/base-eco-long.rst) unless the row names another: `make final
 VARIANT=base` from the routed database of run `closure-pass` with the flow of
-commit 08fa1d3 (ECO stage, threshold-swap stage with its hold pass, fill and
-GDS), then `signoff run signoff/fmm_engine.toml --record` on the final
-database (runs/signoff.csv holds its figures), `make own-checks`, `make
-scan-sim` and `make four-state`. Run `eco-route` is the same from the flow of
-commit a530545 (runs/base-eco-route.rst). Run `closure-pass`
-(runs/base-closure.rst) is `make route VARIANT=base` with the flow of commit
-86ecf55 from an empty build folder. Run `function` is `signoff run --only
+commit 73825bc (ECO stage, threshold-swap stage, fill and GDS), then `signoff
+run signoff/fmm_engine.toml --record` on the final database at commit 5db1a84
+(runs/signoff.csv holds its figures), `make own-checks`, `make scan-sim` and
+`make four-state`. Runs `eco-route` and `eco-split` are the same from the
+flows of commits a530545 and 08fa1d3 (runs/base-eco-route.rst,
+runs/base-eco-split.rst). Run `closure-pass` (runs/base-closure.rst) is `make
+route VARIANT=base` with the flow of commit 86ecf55 from an empty build
+folder. Run `function` is `signoff run --only
 lock,design,bench,coverage,mutants` at commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
@@ -58,23 +53,23 @@ figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.2 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | -2.772 ps FF on 11 endpoints, -0.778 ps SS on 2, +0.295 ps TT, all on lane 0 record registers; open (run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +529.8 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | port buffers and capacitance pass; slew 0.3462 ns at SS on 4 pins, 0.3369 ns at TT on 1 (limit 0.32); open (run `eco-route`: 0.3284 ns on 2) | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 47.4 ps worst, passes after the ECO stage split five leaf nets (run `eco-route`: 73.1 ps on 42 pins) | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | 51.5 ps clk_core at SS (limit 62.5), 34.2 ps clk_fabric (limit 125), passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 68.6 / 35.1 / 31.3 ps SS, 45.5 / 28.3 / 24.2 TT, 33.8 / 23.9 / 19.6 FF (lanes 0 / 1 / 2); open (best, run `eco-route`: 44.3 / 33.6 / 32.9 SS) | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 70.8 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 405.7 ps mean at SS (349.5 to 467.2), 294.8 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.3331% VDD, 1.2729% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +5.0 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | -2.005 ps FF on 11 endpoints of lane 0, +3.0 ps TT, +10.4 ps SS; open (run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.3 fF (limit 23.04), port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 47.0 ps worst, passes after the ECO stage split five leaf nets (run `eco-route`: 73.1 ps on 42 pins) | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | 45.4 ps clk_core at SS (limit 62.5), 32.8 ps clk_fabric (limit 125), passes | signoff `clocks` |
+| Skew within a lane | 30 ps | 52.5 / 36.5 / 31.3 ps SS, 34.6 / 29.3 / 23.9 TT, 26.8 / 24.6 / 19.7 FF (lanes 0 / 1 / 2); open (best at SS, run `eco-route`: 44.3 / 33.6 / 32.9) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 71.1 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 405.0 ps mean at SS (348.5 to 451.1), 294.3 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.3479% VDD, 1.2731% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
 | Power | reported | 86.7 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 after 7 iterations in the ECO round (2 h 1 min, 35.1 GB peak) | 5_eco log |
+| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 57 min, 35.8 GB peak) | 5_eco log |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` (run `function`) |
 | Lanes | 3 to 5 | 3 | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 93,842 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 93,876 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base) | 35,703.9 um2 | floorplan log |
@@ -109,8 +104,9 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 - Test command (what CI runs): `make ci`
 - Flow: `make final VARIANT=base` (or `revb`) runs synthesis, floorplan,
   power grid, placement, clock tree, global and detailed route, the ECO round
-  on extracted parasitics (clock skew, design, setup and hold repair, then
-  every wire routed again), the threshold-swap stage for the setup misses
+  on extracted parasitics (clock skew, clock-pin slew, design repair,
+  repeaters on long wires, setup and hold repair, then every wire routed
+  again), the threshold-swap stage for the setup misses
   that the new route leaves (`make eco-vt`, no cell moves and no wire
   changes), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each detailed route takes
@@ -170,12 +166,17 @@ Closed:
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
   0 violations.
-- Base revision after the ECO round (runs `eco-route` and `eco-split`):
-  setup at SS in both modes, DRC, LVS, equivalence, IR drop, power, the
-  bench and the gate-level bench pass in both runs; hold passed in run
-  `eco-route` and clock-pin slew passes in run `eco-split`. SRAM clock lead,
-  the threshold mix, the floorplan rules, scan shift and four-state pass in
-  the own checks.
+- Base revision after the ECO round (runs `eco-route`, `eco-split` and
+  `eco-long`): setup at SS in both modes, DRC, LVS, equivalence, IR drop,
+  power, the bench and the gate-level bench pass in all three; hold passed in
+  run `eco-route`, clock-pin slew passes from run `eco-split`, and slew and
+  capacitance pass in run `eco-long`. SRAM clock lead, the threshold mix, the
+  floorplan rules, scan shift and four-state pass in the own checks.
+- Long through-bus wires: the ECO stage puts one repeater halfway along each
+  single-load net over 100 um whose extracted slew at SS is above 80% of the
+  limit (32 nets in run `eco-long`). The 100 um wire rule that run `eco-wire`
+  tried cost 80 ps of setup and 17 ps of hold through 600 small buffers and a
+  longer route, and was dropped (runs/base-eco-long.rst).
 - `test_mode` and `scan_en` trees and a buffer at every port, built in the
   flow; the split of wide clock leaves; scan chains ordered by clock arrival
   (hold buffers after the tree 1,379, against 8,832 in the first pass).
@@ -184,33 +185,29 @@ Closed:
   (passes on its placed database).
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. The views on this machine were written from the final database of
-  run `eco-route` and were not written again for run `eco-split` (not
-  committed in either case).
+  run `eco-route` and were not written again for runs `eco-split` and
+  `eco-long` (not committed in any case).
 
 Open (each stands in signoff/pending):
 
-- Hold (signoff `slack`), run `eco-split`: -2.772 ps at FF on 11 endpoints
-  and -0.778 ps at SS on 2, all on lane 0's record registers behind a clock
-  leaf that the ECO stage split. The copy of that leaf hung on a BUFx2 skew
-  stage shared with its driver, and both halves came out 30 to 40 ps late.
-  The threshold-swap stage took hold from -4.2 ps with 14 SLVT to LVT swaps
-  and has no slower flavour left. The committed ECO stage feeds each copy
-  through skew stages of its own.
-- Slew (signoff `electrical`), run `eco-split`: 0.3462 ns at SS on 4 pins
-  against 0.32, each at the end of a single-load net of 145 to 165 um from a
-  wire buffer of earlier repair. The reroute of the ECO round sets their
-  slew, so a 10% slew margin before it did not hold. The committed ECO stage
-  leaves no wire longer than 100 um.
-- Skew within a lane (own check): 68.6 / 35.1 / 31.3 ps at SS in run
-  `eco-split`, best 44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30.
+- Hold (signoff `slack`), run `eco-long`: -2.005 ps at FF on 11 endpoints in
+  both modes, all in lane 0; eight of the ten worst run from `rec_data` to
+  `record_b` through one HB4xp67 and one inverter, whose capture clocks are
+  lane 0's latest leaves. The threshold-swap stage took hold from -2.8 ps with
+  10 SLVT to LVT swaps. INVxp33 has INVx1's outline but not its input stubs,
+  and the router reached 7 of the 11 inverters on a stub, so no further swap
+  serves without new wires. The next attempt is a stage of delay buffers with
+  only their nets routed again (runs/base-eco-long.rst, Next).
+- Skew within a lane (own check): 52.5 / 36.5 / 31.3 ps at SS in run
+  `eco-long`, best 44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30.
   The ECO stage's clock repair plans its BUFx2 stages on the routed
-  extraction but cannot time the nets it edits. In run `eco-route` staged
-  leaves moved 20 to 21 ps a stage against 17.5 planned (now 20), and
-  unstaged leaves under the same gates came out 5 to 12 ps early, because lighter BUFx2 inputs replaced their siblings' leaf
-  buffers on the shared nets.
-- runs/signoff.csv is recorded from run `eco-split`, whose verdict is
-  SIGNOFF FAIL (slack; clocks only because its pending row, now removed, no
-  longer failed; electrical open).
+  extraction. In run `eco-route` staged leaves moved 20 to 21 ps a stage
+  (the plan now counts 20), and unstaged leaves under the same gates came
+  out 5 to 12 ps early, because lighter BUFx2 inputs replaced their
+  siblings' leaf buffers on the shared nets; the plan does not model that.
+- runs/signoff.csv is recorded from run `eco-long`, whose verdict is SIGNOFF
+  FAIL (electrical only because its pending row, now removed, no longer
+  failed; slack open).
 - Revision B's global route. Its floorplan keeps cells 10 um back on both
   sides of the corner where its second particle buffer meets lane 0's
   south-west bank, which closes the passage that the base keeps on M1 to M4.
@@ -221,10 +218,4 @@ Open (each stands in signoff/pending):
   tree. Its detailed route, ECO round and sign-off have not been run, since a
   detailed route needs 31 to 36 GB and the base revision's ECO round held
   the machine.
-- Run `eco-wire` (the ECO stage of commit 99fd0c9, runs/base-eco-split.rst):
-  0 routing violations, then SS setup -66.1 ps, TT +65.4 ps, and hold -18.5
-  / -17.4 / -21.2 ps at SS / TT / FF on the ECO stage's own extraction,
-  against -8.6 ps and -4.2 ps in run `eco-split`. Design repair inserted 600
-  buffers on 598 nets for the 100 um wire limit. The threshold-swap stage,
-  final and sign-off were not run on it, and the cause is not yet found.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
