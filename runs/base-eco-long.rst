@@ -119,10 +119,10 @@ Threshold swaps
    setup swaps 3, hold swaps 10
    after SS setup_ps 5.0 hold_ps 10.4 TT setup_ps 199.7 hold_ps 3.0 FF setup_ps 301.9 hold_ps -2.0
 
-The ten worst hold misses at FF end in lane 0 (sign-off counts 11). Eight run from ``rec_data`` to lane
-0's ``record_b`` through one HB4xp67 and one inverter, both LVT now, and two end in lane 0's
-multiply-accumulate registers (``rounded_previous[20]``, -1.1 ps, and ``gen_pair[0].q_a_q[7]``,
--0.6 ps). Their capture clocks are lane 0's latest leaves:
+All 11 hold misses at FF end in lane 0 (read at FF alone on the final database and its
+extraction). Eight run from ``rec_data`` to ``record_b`` through one HB4xp67 and one inverter,
+both LVT now, two end in pair registers (``gen_pair[0].q_a_q[7]``, ``gen_pair[1].q_a_q[2]``) and
+one on the scan input of ``u_mac.rounded_previous[20]``. Their capture clocks are lane 0's latest leaves:
 
 ::
 
@@ -193,7 +193,8 @@ Next
   only their nets routed again, as a stage after the threshold swaps. A first try from this
   run's threshold-swap database inserted 13 hold buffers for 15 endpoints below a 3 ps margin
   and moved no cell more than 1.5 um, but the detailed route of that incremental pass swept the
-  whole design (31 GB), and the first attempt was stopped by the kernel's memory limit while
-  sign-off ran beside it. That stage is not committed.
+  whole design (31 GB, 552 violations at 40% of its first iteration), and both attempts were
+  stopped by the kernel's memory limit while sign-off ran beside them. That stage is not
+  committed.
 - Lane skew: the plan of the clock repair must model the lighter BUFx2 loads that replace leaf
   buffers on shared nets, and lane 0's split leaves stay its latest.

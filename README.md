@@ -160,8 +160,8 @@ Closed:
   40 of them followed by a cut pair) and fails with the scoreboard as it was
   before (expansion reads of lane 0's cut pair). With that run the bench
   passes all 16 runs, coverage reads 99.82% of lines and 99.75% of branches,
-  and mutants 30 of 30 and 20 of 20 (sign-off items bench, coverage and
-  mutants run alone on the bench of this commit).
+  and mutants 30 of 30 and 20 of 20 (the sign-off run of run `eco-long`,
+  whose bench includes it).
 - Constraints by mode, synthesis, scan, floorplan, power grid, placement,
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
@@ -191,8 +191,9 @@ Closed:
 Open (each stands in signoff/pending):
 
 - Hold (signoff `slack`), run `eco-long`: -2.005 ps at FF on 11 endpoints in
-  both modes, all in lane 0; eight of the ten worst run from `rec_data` to
-  `record_b` through one HB4xp67 and one inverter, whose capture clocks are
+  both modes, all in lane 0. Eight run from `rec_data` to `record_b`
+  through one HB4xp67 and one inverter, two end in pair registers and one on
+  a scan input (`u_mac.rounded_previous[20]/SI`); their capture clocks are
   lane 0's latest leaves. The threshold-swap stage took hold from -2.8 ps with
   10 SLVT to LVT swaps. INVxp33 has INVx1's outline but not its input stubs,
   and the router reached 7 of the 11 inverters on a stub, so no further swap
