@@ -193,8 +193,10 @@ Next
   only their nets routed again, as a stage after the threshold swaps. A first try from this
   run's threshold-swap database inserted 13 hold buffers for 15 endpoints below a 3 ps margin
   and moved no cell more than 1.5 um, but the detailed route of that incremental pass swept the
-  whole design (31 GB, 552 violations at 40% of its first iteration), and both attempts were
-  stopped by the kernel's memory limit while sign-off ran beside them. That stage is not
-  committed.
+  whole design (31 GB, 552 violations at 40% of its first iteration), and two attempts were
+  stopped by the kernel's memory limit while sign-off ran beside them. A third, alone beside
+  CI, ended its first iteration after 29.7 minutes with 1,428 violations at 33.7 GB peak, and
+  was stopped in its second for lack of time. The incremental pass therefore costs about as much
+  as the ECO round's whole route. That stage is not committed.
 - Lane skew: the plan of the clock repair must model the lighter BUFx2 loads that replace leaf
   buffers on shared nets, and lane 0's split leaves stay its latest.
