@@ -166,16 +166,18 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/final.hash
 
 # The layer technology names its LEFs relative to the DEF's folder, or the GDS loses its vias.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
-$(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+$(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt Makefile
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef \
+	  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(ASAP7)/lef/fakeram_256x64.lef \
 	  $(ASAP7)/lef/fakeram_256x128.lef --reference-dir $(BUILD) --map-files
 
 # The SRAMs have no layout, so their cells stay empty in the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -rd design_name=fmm_engine -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 

@@ -143,12 +143,14 @@ puts $report "setup swaps $swaps"
 
 # LAST HOLD MISSES BY THRESHOLD SWAP
 # The ECO round's hold repair times the clock nets it has just edited without their wires, so
-# registers behind a split or staged leaf can come out short of hold once routed. SLVT cells on
-# those paths go back to LVT, which slows them with no wire touched. RVT cells have no abstract in
-# this flow, so LVT is the slowest flavour at hand. A swap is kept only when it raises its
-# endpoint's hold slack and leaves the worst setup slack at SS no lower than it was or than the
-# setup target.
-set vt_hold_target 1.0                   ;# ps at each corner
+# registers behind a split or staged leaf can come out short of hold once routed. Cells on those
+# paths move one flavour slower, SLVT to LVT and then LVT to RVT, which slows them with no wire
+# touched. RVT is taken only for inverters and buffers, whose RVT timing is loaded for the port
+# driver, and never for flip-flops or the clock tree. The kit's RVT abstracts differ from the LVT
+# ones only in the threshold implant layer. A swap is kept only when it raises its endpoint's hold
+# slack and leaves the worst setup slack at SS no lower than it was or than the setup target.
+set vt_hold_target 2.0                   ;# ps at each corner
+read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 proc hold_slack {pin corner} {
   set ends [find_timing_paths -to $pin -path_delay min -corner $corner]
@@ -158,17 +160,23 @@ proc hold_slack {pin corner} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# The LVT master of an SLVT cell, or nothing.
-proc lvt_master {inst} {
+# The next slower master of a data-path cell, or nothing.
+proc slower_master {inst} {
   set name [get_property $inst ref_name]
-  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slow]} {
-    return ""
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slow]} {
+    set cells [get_lib_cells -quiet */$slow]
+    if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} {
+      return ""
+    }
+    return $slow
   }
-  set cells [get_lib_cells -quiet */$slow]
-  if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} {
-    return ""
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slow] && [regexp {^(INV|BUF|HB)} $name]} {
+    if {[llength [get_lib_cells -quiet */$slow]] == 0 || [[ord::get_db] findMaster $slow] eq "NULL"} {
+      return ""
+    }
+    return $slow
   }
-  return $slow
+  return ""
 }
 
 set hold_swaps 0
@@ -199,16 +207,16 @@ while {$hold_swaps < $vt_max_swaps} {
       set endpoint [get_ports $endpoint_name]
     }
     foreach name $cells {
-      if {[dict exists $hold_tried $name]} {
+      set inst [get_cells $name]
+      set fast [get_property $inst ref_name]
+      if {[dict exists $hold_tried "$name $fast"]} {
         continue
       }
-      set inst [get_cells $name]
-      set slow [lvt_master $inst]
+      dict set hold_tried "$name $fast" 1
+      set slow [slower_master $inst]
       if {$slow eq ""} {
         continue
       }
-      dict set hold_tried $name 1
-      set fast [get_property $inst ref_name]
       set hold_before [hold_slack $endpoint $corner]
       set setup_floor [expr {min([worst SS max], $vt_setup_target)}]
       replace_cell $inst $slow

@@ -37,8 +37,12 @@ puts "final: $swapped SLVT clock cells swapped to LVT"
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold
-# flavour needs fillers of its own implant.
-filler_placement [concat $filler_cells [string map {_L _SL} $filler_cells]]
+# flavour needs fillers of its own implant. RVT is present only when the hold swaps used it.
+set fillers [concat $filler_cells [string map {_L _SL} $filler_cells]]
+if {[$db findMaster [string map {_L _R} [lindex $filler_cells 0]]] ne "NULL"} {
+  lappend fillers {*}[string map {_L _R} $filler_cells]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 source flow/check_supplies.tcl

@@ -28,7 +28,8 @@ foreach lef $cell_lefs {
 
 # COUNT BY FLAVOUR
 # Every instance counts, taps included and fill left out. Macros have no flavour and are left out.
-set counts [dict create L 0 SL 0 single 0 other 0]
+# RVT is the hold stage's slowest flavour for data-path buffers and inverters, and is not capped.
+set counts [dict create L 0 SL 0 R 0 single 0 other 0]
 set others [dict create]
 set exempt [dict create]
 set macros 0
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
   set base $master
   set flavour other
   regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base flavour
-  if {$flavour in {L SL}} {
+  if {$flavour in {L SL R}} {
     dict incr counts $flavour
     continue
   }
@@ -71,8 +72,10 @@ if {$total == 0} {
 
 set lvt [dict get $counts L]
 set slvt [dict get $counts SL]
+set rvt [dict get $counts R]
 result vt_instances info "$total instances ($physical taps, fill and decap, of which $fill fill left out), $macros macros left out" -
 result vt_lvt_share info [format "%.2f%% (%d)" [expr {100.0 * $lvt / $total}] $lvt] -
+result vt_rvt_share info [format "%.2f%% (%d)" [expr {100.0 * $rvt / $total}] $rvt] -
 result vt_slvt_share [expr {$slvt <= $slvt_limit * $total}] \
   [format "%.2f%% (%d)" [expr {100.0 * $slvt / $total}] $slvt] [format "at most %.0f%%" [expr {100 * $slvt_limit}]]
 set listed [lrange [dict keys $others] 0 3]
