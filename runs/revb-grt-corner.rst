@@ -139,3 +139,35 @@ database was not explained.
 Not checked: detailed route, the ECO round and sign-off of revision B, and shift timing of the
 scan ports at x 44.4 to 44.6 um, whose port buffers now sit west of the strip. Zero overflow
 came after about 30 of the 50 extra iterations, so the margin of the route is not measured.
+
+The one track of run revb-make was a stale report
+--------------------------------------------------
+
+The overflow that run ``revb-make`` reported was never routed. The router of this OpenROAD build
+writes its congestion report only when a route overflows and leaves the file alone otherwise,
+and the global route stage fails when the file exists and is not empty. The revision B build
+folder still held ``reports/grt_congestion.rpt`` from 2026-12-24 04:40, a run older than commit
+86ecf55, and run ``revb-make`` did not write it again: its log shows a clean first route and no
+congestion warning after repair, ahead of the stage's error.
+
+::
+
+   Total          3691623       1096180           29.69%             0 /  0 /  0
+   grt: SS setup_ps -102.8 hold_ps -35.7
+   Error: grt.tcl, 54 grt: global route overflows, see build/revb/reports/grt_congestion.rpt
+
+The same global route of make's own clock-tree database, in a new folder, ends ``grt: no
+overflow`` with the same Total line and slack, and with the old report copied in beside a script
+that removes it first the route passes as well. The Makefile now removes the report before the
+stage runs, so an overflow in either route still stops the flow.
+
+Run-to-run variation. The placed databases of all these runs are byte-identical, and the mirror
+optimization at the end of the clock tree stage leaves two flip-flops in either orientation from
+one run to the next on four threads (a lane 0 recurrence entry at (63.18, 55.08) um and a lane 2
+result register). The lane 0 flip-flop alone splits the global routes into two families, both
+with no overflow: SS setup -103 ps with 18 extra iterations, or -47.7 ps with 30 (run
+``revb-keepout-3``). The cause inside the tool was not found.
+
+Margin at the corner. With vertical capacity cut by about a third on M3, M5 and M7 in the 3 x 3
+gcells around (28.2, 40.8) um, both families still route with no overflow. The floorplan check
+and the pin check against the base pass on both families.
