@@ -15,6 +15,7 @@ Bad input                                                       Good result     
 ==============================================================  ====================  ==============================
 6,000 LVT cells swapped to SLVT                                 21.35% PASS           vt_slvt_share 28.26% FAIL
 One INVx2 and one tap swapped to RVT                            0 PASS                vt_other_flavours 2 FAIL
+The same on the final database of run eco-rvt (RVT allowed)     0 PASS                vt_rvt_cells 1 FAIL (the tap)
 A clock tree with SLVT dummy loads                              0 PASS                vt_clock_tree_not_lvt 374 FAIL
 tbus_out_data[5] moved up 0.128 um                              0 PASS                through_bus_heights 1 FAIL
 East core edge moved 5 um west                                  50.00% PASS           utilization 51.48% FAIL
@@ -26,6 +27,13 @@ Missing database                                                                
 
 The lane skew already failed on the good database, so its row shows the figure rising, not a pass
 turning into a failure.
+
+The first RVT row predates the threshold-swap stage's RVT step. Since then RVT counts as a flavour
+of its own on buffers, inverters and hold buffers, and any other RVT cell fails
+``vt_rvt_cells``. The second row was run on a copy of the final database of run ``eco-rvt``,
+which already holds 15 RVT cells: the inverter's swap passes and the tap's fails. An instance
+with no known flavour still fails ``vt_other_flavours``; no kit cell has one, so that rule was
+not probed again.
 
 Scan shift (scripts/scan_shift.sh)
 ----------------------------------

@@ -25,3 +25,5 @@ revb-keepout-2,revb,3,grt,81616,,54.99,-110.7,,-32.0,0,not run,,,revb-grt-corner
 revb-keepout-3,revb,3,grt,81616,,54.99,-47.7,,2.2,0,not run,,,revb-grt-corner.rst
 revb-make,revb,3,grt stopped (overflow 1),81616,,54.99,-102.8,,-35.7,1,not run,,,revb-grt-corner.rst
 eco-long,base,3,final,81616,93876,50.00,5.0,0.0,-2.0,0,0,12355,20.21,base-eco-long.rst
+revb-grt,revb,3,grt,81616,,54.99,-102.8,,-35.7,0,not run,,,revb-grt-corner.rst
+eco-rvt,base,3,final,81616,93876,50.00,5.0,0.0,-1.1,0,0,12355,20.20,base-eco-rvt.rst

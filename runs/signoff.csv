@@ -6,7 +6,7 @@ fmm_engine-base,core_area_um2,33995.5
 fmm_engine-base,die_area_um2,35703.9
 fmm_engine-base,excepted_endpoints,776
 fmm_engine-base,exceptions,14
-fmm_engine-base,hold_slack_ns,-0.002005
+fmm_engine-base,hold_slack_ns,-0.001061
 fmm_engine-base,max_delays_ns,1.25
 fmm_engine-base,period_ns,1.25
 fmm_engine-base,power_mw,86.6882

@@ -31,6 +31,7 @@ foreach lef $cell_lefs {
 # RVT is the hold stage's slowest flavour for data-path buffers and inverters, and is not capped.
 set counts [dict create L 0 SL 0 R 0 single 0 other 0]
 set others [dict create]
+set rvt_misplaced {}
 set exempt [dict create]
 set macros 0
 set physical 0
@@ -55,6 +56,9 @@ foreach inst [$block getInsts] {
   regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base flavour
   if {$flavour in {L SL R}} {
     dict incr counts $flavour
+    if {$flavour eq "R" && ![regexp {^(INV|BUF|HB)} $base]} {
+      lappend rvt_misplaced "[$inst getName] $master"
+    }
     continue
   }
   if {[regexp $physical_only $master] && "${base}_ASAP7_75t_L" ni $kit_masters && "${base}_ASAP7_75t_SL" ni $kit_masters} {
@@ -76,6 +80,8 @@ set rvt [dict get $counts R]
 result vt_instances info "$total instances ($physical taps, fill and decap, of which $fill fill left out), $macros macros left out" -
 result vt_lvt_share info [format "%.2f%% (%d)" [expr {100.0 * $lvt / $total}] $lvt] -
 result vt_rvt_share info [format "%.2f%% (%d)" [expr {100.0 * $rvt / $total}] $rvt] -
+result vt_rvt_cells [expr {[llength $rvt_misplaced] == 0}] \
+  [string trim "[llength $rvt_misplaced] not buffers or inverters [lrange $rvt_misplaced 0 1]"] 0
 result vt_slvt_share [expr {$slvt <= $slvt_limit * $total}] \
   [format "%.2f%% (%d)" [expr {100.0 * $slvt / $total}] $slvt] [format "at most %.0f%%" [expr {100 * $slvt_limit}]]
 set listed [lrange [dict keys $others] 0 3]
