@@ -9,23 +9,21 @@ particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines: the base revision and revision B (a shorter north edge).
 
-![Routed base revision, cells and SRAMs of the final database of run eco-long](runs/base_routed.png)
+![Routed base revision, cells and SRAMs of the final database of run eco-rvt](runs/base_routed.png)
 
 The design is **not signed off**. The base revision is routed, repaired on
 extracted parasitics, and routed again with 0 violations. Its latest whole
-sign-off run (run `eco-long`, runs/base-eco-long.rst) passes setup (+5.0 ps
-at SS), slew and capacitance, clock-pin slew, port skew, DRC, LVS,
-equivalence, IR drop, the bench, mutants and the gate-level bench, and fails
-hold at FF only, by 2.0 ps on 11 endpoints of lane 0. Its verdict is SIGNOFF
-FAIL because the pending row for slew no longer failed; that row is now
-removed. Skew within a lane, an own check, is open: 52.5 / 36.5 / 31.3 ps at
-SS against 30 (best at SS so far 44.3 / 33.6 / 32.9 ps in run `eco-route`).
-Revision B reached global route with no overflow in run `revb-keepout-3`
-(runs/revb-grt-corner.rst), after its floorplan keeps cells back on both
-sides of the corner where its second particle buffer meets lane 0's
-south-west bank; `make grt VARIANT=revb` on the same placed database (run
-`revb-make`) ended with one track of overflow after repair at the buffer's
-south-west corner. Its detailed route, ECO round and sign-off have not been
+sign-off run (run `eco-rvt`, runs/base-eco-rvt.rst) ends in SIGNOFF OPEN:
+every check passes except hold at FF, which misses by 1.061 ps on one scan
+hop in lane 0, and that miss stands in signoff/pending. Setup (+5.0 ps at
+SS), slew and capacitance, clock-pin slew, port skew, DRC, LVS, equivalence,
+IR drop, the bench, mutants and the gate-level bench pass. Skew within a
+lane, an own check, is open: 52.5 / 36.5 / 31.3 ps at SS against 30 (best
+at SS so far 44.3 / 33.6 / 32.9 ps in run `eco-route`).
+Revision B routes globally with no overflow (run `revb-grt`,
+runs/revb-grt-corner.rst); the one track of overflow recorded before was a
+congestion report left in the build folder by an older run. Its detailed
+route is described under Status; its ECO round and sign-off have not been
 run.
 What is open stands in signoff/pending and below.
 
@@ -35,13 +33,15 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The figures below come from run `eco-long` (runs/runs.csv,
-runs/base-eco-long.rst) unless the row names another: `make final
-VARIANT=base` from the routed database of run `closure-pass` with the flow of
-commit 73825bc (ECO stage, threshold-swap stage, fill and GDS), then `signoff
-run signoff/fmm_engine.toml --record` on the final database at commit 5db1a84
+The figures below come from run `eco-rvt` (runs/runs.csv,
+runs/base-eco-rvt.rst) unless the row names another: `make final
+VARIANT=base` at commit 203c8c9 from the ECO database of run `eco-long`
+(threshold-swap stage with RVT, fill and GDS), then `signoff run
+signoff/fmm_engine.toml --record` on the final database at the same commit
 (runs/signoff.csv holds its figures), `make own-checks`, `make scan-sim` and
-`make four-state`. Runs `eco-route` and `eco-split` are the same from the
+`make four-state`. Run `eco-long` is `make final VARIANT=base` from the
+routed database of run `closure-pass` with the flow of commit 73825bc (ECO
+stage, threshold-swap stage, fill and GDS; runs/base-eco-long.rst). Runs `eco-route` and `eco-split` are the same from the
 flows of commits a530545 and 08fa1d3 (runs/base-eco-route.rst,
 runs/base-eco-split.rst). Run `closure-pass` (runs/base-closure.rst) is `make
 route VARIANT=base` with the flow of commit 86ecf55 from an empty build
@@ -54,7 +54,7 @@ figures).
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +5.0 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | -2.005 ps FF on 11 endpoints of lane 0, +3.0 ps TT, +10.4 ps SS; open (run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
+| Hold at FF, TT and SS | no violation | -1.061 ps FF on one scan hop of lane 0, +5.2 ps TT, +11.7 ps SS; open (run `eco-long`: -2.005 ps on 11; run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
 | Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | signoff `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.3 fF (limit 23.04), port buffers; pass | signoff `electrical` |
 | Clock-pin slew at TT | at most 60 ps | 47.0 ps worst, passes after the ECO stage split five leaf nets (run `eco-route`: 73.1 ps on 42 pins) | signoff `clocks` |
@@ -73,7 +73,7 @@ figures).
 | SRAMs | 14 at three lanes | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base) | 35,703.9 um2 | floorplan log |
-| SLVT share | at most 28% of instances | 20.21% in the final database, none in the clock tree or the flip-flops | own `check_vt.tcl` |
+| SLVT share | at most 28% of instances | 20.20% in the final database, none in the clock tree or the flip-flops; 15 RVT hold-path buffers and inverters (0.02%) | own `check_vt.tcl` |
 | Coverage | 90% of lines and branches | 99.8%, 99.7% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
@@ -106,9 +106,10 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   power grid, placement, clock tree, global and detailed route, the ECO round
   on extracted parasitics (clock skew, clock-pin slew, design repair,
   repeaters on long wires, setup and hold repair, then every wire routed
-  again), the threshold-swap stage for the setup misses
+  again), the threshold-swap stage for the setup and hold misses
   that the new route leaves (`make eco-vt`, no cell moves and no wire
-  changes), fill and GDS. Stages are redone when the content of their inputs
+  changes; hold paths go from SLVT to LVT and then, for buffers and
+  inverters only, to RVT), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each detailed route takes
   about 100 minutes on eight threads and 31 to 36 GB.
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
@@ -166,11 +167,12 @@ Closed:
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
   0 violations.
-- Base revision after the ECO round (runs `eco-route`, `eco-split` and
-  `eco-long`): setup at SS in both modes, DRC, LVS, equivalence, IR drop,
-  power, the bench and the gate-level bench pass in all three; hold passed in
-  run `eco-route`, clock-pin slew passes from run `eco-split`, and slew and
-  capacitance pass in run `eco-long`. SRAM clock lead, the threshold mix, the
+- Base revision after the ECO round (runs `eco-route`, `eco-split`,
+  `eco-long` and `eco-rvt`): setup at SS in both modes, DRC, LVS,
+  equivalence, IR drop, power, the bench and the gate-level bench pass in
+  all four; hold passed in run `eco-route`, clock-pin slew passes from run
+  `eco-split`, slew and capacitance pass from run `eco-long`, and run
+  `eco-rvt` leaves one hold miss of 1.061 ps at FF. SRAM clock lead, the threshold mix, the
   floorplan rules, scan shift and four-state pass in the own checks.
 - Long through-bus wires: the ECO stage puts one repeater halfway along each
   single-load net over 100 um whose extracted slew at SS is above 80% of the
@@ -190,33 +192,28 @@ Closed:
 
 Open (each stands in signoff/pending):
 
-- Hold (signoff `slack`), run `eco-long`: -2.005 ps at FF on 11 endpoints in
-  both modes, all in lane 0. Eight run from `rec_data` to `record_b`
-  through one HB4xp67 and one inverter, two end in pair registers and one on
-  a scan input (`u_mac.rounded_previous[20]/SI`); their capture clocks are
-  lane 0's latest leaves. The threshold-swap stage took hold from -2.8 ps with
-  10 SLVT to LVT swaps. INVxp33 has INVx1's outline but not its input stubs,
-  and the router reached 7 of the 11 inverters on a stub, so no further swap
-  serves without new wires. The next attempt is a stage of delay buffers with
-  only their nets routed again (runs/base-eco-long.rst, Next).
-- Skew within a lane (own check): 52.5 / 36.5 / 31.3 ps at SS in run
-  `eco-long`, best 44.3 / 33.6 / 32.9 ps in run `eco-route`, against 30.
-  The ECO stage's clock repair plans its BUFx2 stages on the routed
-  extraction. In run `eco-route` staged leaves moved 20 to 21 ps a stage
-  (the plan now counts 20), and unstaged leaves under the same gates came
-  out 5 to 12 ps early, because lighter BUFx2 inputs replaced their
-  siblings' leaf buffers on the shared nets; the plan does not model that.
-- runs/signoff.csv is recorded from run `eco-long`, whose verdict is SIGNOFF
-  FAIL (electrical only because its pending row, now removed, no longer
-  failed; slack open).
-- Revision B's global route. Its floorplan keeps cells 10 um back on both
-  sides of the corner where its second particle buffer meets lane 0's
-  south-west bank, which closes the passage that the base keeps on M1 to M4.
-  Run `revb-keepout-3` then routed globally with no overflow, but `make grt
-  VARIANT=revb` from the same placed database (run `revb-make`) left one
-  track of overflow after repair at the buffer's south-west corner
-  (27.9, 40.5 um); the two differ by one mirrored instance after the clock
-  tree. Its detailed route, ECO round and sign-off have not been run, since a
-  detailed route needs 31 to 36 GB and the base revision's ECO round held
-  the machine.
+- Hold (signoff `slack`), run `eco-rvt`: -1.061 ps at FF in both modes on
+  one endpoint, the scan hop from `u_mac.capture[1]` to
+  `u_mac.rounded_previous[20]/SI` in lane 0, with no cell between the two
+  flip-flops. Its capture clock is the pipe gate's subtree, which the ECO
+  round's skew repair staged with one BUFx2. Three attempts are recorded:
+  SLVT to LVT swaps (run `eco-long`, -2.005 ps on 11 endpoints), a routed
+  hold stage whose incremental detailed route stopped on DRT-1231 at a pin it
+  had not touched, and RVT swaps of data-path buffers and inverters (run
+  `eco-rvt`, 10 of the 11 closed; runs/base-eco-rvt.rst). The hop needs a
+  delay cell and so a route, and only the ECO round routes safely, so the
+  next attempt belongs in the ECO round's hold repair.
+- Skew within a lane (own check): 52.5 / 36.5 / 31.3 ps at SS in runs
+  `eco-long` and `eco-rvt` (same clock tree), best 44.3 / 33.6 / 32.9 ps in
+  run `eco-route`, against 30. The ECO stage's clock repair plans its BUFx2
+  stages on the routed extraction. In run `eco-route` staged leaves moved 20
+  to 21 ps a stage (the plan now counts 20), and unstaged leaves under the
+  same gates came out 5 to 12 ps early, because lighter BUFx2 inputs replaced
+  their siblings' leaf buffers on the shared nets; the plan does not model
+  that.
+- runs/signoff.csv is recorded from run `eco-rvt`, whose verdict is SIGNOFF
+  OPEN (slack, on the pending list).
+- Revision B after global route: detailed route as under Closed, and its
+  ECO round, threshold swaps and sign-off not run. Each detailed route or
+  ECO round needs 31 to 36 GB, so one runs at a time on this machine.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
