@@ -102,7 +102,36 @@ Hold swaps (to RVT)        10 (0)                26 (15)
 Verdict                    SIGNOFF FAIL          SIGNOFF OPEN
 =========================  ====================  ====================
 
-Not done: the last scan hop needs a delay cell and therefore a route; with the router's
-incremental pass failing as above, it can only come from the ECO round itself, whose hold repair
-(10 ps margin) left that hop without a delay cell. The hop's slack in the ECO session before its
-route was not read.
+Why the ECO round left the hop
+------------------------------
+
+The ECO session was run again from run ``closure-pass``'s routed database up to its hold repair,
+with a report on the hop at FF in place of the legalization and route (a scratch copy of the ECO
+script, 6 minutes, 4.4 GB). Before its route the ECO round saw the hop at +10.9 ps, just above its
+10 ps hold margin, so it put no delay cell there. After the route the capture clock came 11.1 ps
+later:
+
+=====================================================  ===============  ===============
+Capture clock stage (FF, ps)                           ECO, pre-route   final, extracted
+=====================================================  ===============  ===============
+Source to clkbuf_3_3_0_clk_core                        125.1            124.5
+clock_skew_eco_10 (BUFx2, new)                         11.8             14.2
+clkbuf_leaf_58_clk_core                                19.2             18.5
+clock_skew_eco_115 (BUFx2, new)                        16.1             21.2
+u_pipe_gate ICG                                        10.8             11.1
+clkbuf_0 of pipe_clk (drives the new stage)            16.2             17.2
+clock_skew_eco_114 (BUFx2, new)                        13.1             16.3
+two buffers to the leaf, and the pin                   33.7             33.9
+Capture clock at the register                          245.8            256.9
+Hold slack                                             +10.9            -1.1
+=====================================================  ===============  ===============
+
+The launch clock moved by less than 1 ps. The lateness sits in the three BUFx2 stages that the
+ECO round's skew repair had added, 2.4 to 5.1 ps each. Their output nets are new, and until the
+closing extraction they carry only the lumped capacitance of their half perimeter, with no wire
+resistance, so each staged leaf comes out some picoseconds later once routed. That also fits the
+lane skew record, where staged leaves moved 20 to 21 ps a stage against a planned 20.
+
+Next: the hold margin of the ECO round has to cover the routed delay of its own clock stages
+(about 4 ps a stage on this hop), or the new clock nets need an estimate with resistance. Either
+changes the ECO round, which then needs its two-hour route and a whole sign-off again.

@@ -186,9 +186,10 @@ Closed:
   `design` in CI), `[frozen]` table, outline goal, feed points and pin check
   (passes on its placed database).
 - Hand-off views (`make views`) and integration notes with generated pin
-  tables. The views on this machine were written from the final database of
-  run `eco-route` and were not written again for runs `eco-split` and
-  `eco-long` (not committed in any case).
+  tables. `make views VARIANT=base` wrote every view from the final database
+  of run `eco-rvt` in 6.5 minutes (997 pins, SPEF of 90,308 nets at three
+  corners, SDC of both modes, Liberty at SS, TT and FF). Views are not
+  committed, and revision B has none yet.
 
 Open (each stands in signoff/pending):
 
@@ -201,8 +202,12 @@ Open (each stands in signoff/pending):
   hold stage whose incremental detailed route stopped on DRT-1231 at a pin it
   had not touched, and RVT swaps of data-path buffers and inverters (run
   `eco-rvt`, 10 of the 11 closed; runs/base-eco-rvt.rst). The hop needs a
-  delay cell and so a route, and only the ECO round routes safely, so the
-  next attempt belongs in the ECO round's hold repair.
+  delay cell and so a route, and only the ECO round routes safely. Its cause
+  is in the ECO round: before its route the hop read +10.9 ps, just above the
+  10 ps margin, and the three BUFx2 clock stages that its skew repair had
+  added came out 2.4 to 5.1 ps slower each once routed, since new clock nets
+  carry lumped capacitance with no wire resistance until the closing
+  extraction.
 - Skew within a lane (own check): 52.5 / 36.5 / 31.3 ps at SS in runs
   `eco-long` and `eco-rvt` (same clock tree), best 44.3 / 33.6 / 32.9 ps in
   run `eco-route`, against 30. The ECO stage's clock repair plans its BUFx2
