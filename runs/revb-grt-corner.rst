@@ -159,7 +159,15 @@ congestion warning after repair, ahead of the stage's error.
 The same global route of make's own clock-tree database, in a new folder, ends ``grt: no
 overflow`` with the same Total line and slack, and with the old report copied in beside a script
 that removes it first the route passes as well. The Makefile now removes the report before the
-stage runs, so an overflow in either route still stops the flow.
+stage runs, so an overflow in either route still stops the flow. Run ``revb-grt`` is ``make grt
+VARIANT=revb`` with that Makefile (commit 8995263) on the cached clock-tree database of run
+``revb-make``; it redid only the global route stage:
+
+::
+
+   Total          3691623       1096180           29.69%             0 /  0 /  0
+   grt: SS setup_ps -102.8 hold_ps -35.7
+   grt: no overflow
 
 Run-to-run variation. The placed databases of all these runs are byte-identical, and the mirror
 optimization at the end of the clock tree stage leaves two flip-flops in either orientation from
