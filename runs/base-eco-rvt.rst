@@ -67,8 +67,8 @@ no cell between its flip-flops:
    slack (VIOLATED)                                          -1.1
 
 The launching register sits under the capture gate of lane 0's MAC and the capturing one under
-its pipe gate, and the ECO round's skew repair staged the pipe gate's subtree with one BUFx2
-(``clock_skew_eco_114``). No cell of the path can change without new wires: the flip-flops and
+its pipe gate. The ECO round's skew repair put three BUFx2 stages on the capture side
+(``clock_skew_eco_10``, ``_115`` and ``_114``) and two on the launch side. No cell of the path can change without new wires: the flip-flops and
 the tree must be LVT, and neither has a variant of the same outline.
 
 Sign-off
@@ -126,12 +126,28 @@ Capture clock at the register                          245.8            256.9
 Hold slack                                             +10.9            -1.1
 =====================================================  ===============  ===============
 
-The launch clock moved by less than 1 ps. The lateness sits in the three BUFx2 stages that the
-ECO round's skew repair had added, 2.4 to 5.1 ps each. Their output nets are new, and until the
-closing extraction they carry only the lumped capacitance of their half perimeter, with no wire
-resistance, so each staged leaf comes out some picoseconds later once routed. That also fits the
-lane skew record, where staged leaves moved 20 to 21 ps a stage against a planned 20.
+The launch clock moved by less than 1 ps. The lateness sits at the three BUFx2 stages that the
+ECO round's skew repair had added. A second probe printed the input pins: in the ECO session the
+wire from each stage's driver to the stage's input reads 0.0 ps, and after the route it reads 2.0,
+4.7 and 2.7 ps, with the input slew of ``clock_skew_eco_115`` rising from 19.7 to 22.5 ps.
 
-Next: the hold margin of the ECO round has to cover the routed delay of its own clock stages
-(about 4 ps a stage on this hop), or the new clock nets need an estimate with resistance. Either
-changes the ECO round, which then needs its two-hour route and a whole sign-off again.
+::
+
+   ECO, pre-route                                          final, extracted
+   19.7    0.0  156.0 ^ clock_skew_eco_115/A               22.5    4.7  161.9 ^ clock_skew_eco_115/A
+    8.7    0.0  125.1 ^ clock_skew_eco_10/A                10.5    2.0  126.5 ^ clock_skew_eco_10/A
+   11.8    0.0  199.0 ^ clock_skew_eco_114/A               15.4    2.7  209.3 ^ clock_skew_eco_114/A
+
+A stage's input joins a net that existed before the edit (``clknet_3_3_0_clk_core``, the leaf
+net of ``clkbuf_leaf_58_clk_core``, the root net of ``pipe_clk``). Those nets keep the routed
+extraction read at the start of the ECO round, which has no wire to the new pin, and the stage
+stands up to 34 um from its driver (``clock_skew_eco_115`` at (96.4, 27.0) um, its driver at
+(111.5, 45.9) um). The wire load that the ECO round gives its clock nets reaches only nets that
+are new, so these 9.4 ps of wire delay stayed hidden from its hold repair. The same hidden wire
+delays every staged leaf, which fits the lane skew record, where staged leaves moved 20 to 21 ps
+a stage against a planned 20.
+
+Next: the ECO round must time the old clock nets whose pins its clock edits changed with a
+wire to each new pin, for example by dropping their stale extraction and estimating them as it
+does the new nets, or by annotating the wire delay of the added branch. That changes the ECO
+round, which then needs its two-hour route and a whole sign-off again.

@@ -196,18 +196,18 @@ Open (each stands in signoff/pending):
 - Hold (signoff `slack`), run `eco-rvt`: -1.061 ps at FF in both modes on
   one endpoint, the scan hop from `u_mac.capture[1]` to
   `u_mac.rounded_previous[20]/SI` in lane 0, with no cell between the two
-  flip-flops. Its capture clock is the pipe gate's subtree, which the ECO
-  round's skew repair staged with one BUFx2. Three attempts are recorded:
+  flip-flops. Its capture clock passes three BUFx2 stages that the ECO
+  round's skew repair added. Three attempts are recorded:
   SLVT to LVT swaps (run `eco-long`, -2.005 ps on 11 endpoints), a routed
   hold stage whose incremental detailed route stopped on DRT-1231 at a pin it
   had not touched, and RVT swaps of data-path buffers and inverters (run
   `eco-rvt`, 10 of the 11 closed; runs/base-eco-rvt.rst). The hop needs a
   delay cell and so a route, and only the ECO round routes safely. Its cause
   is in the ECO round: before its route the hop read +10.9 ps, just above the
-  10 ps margin, and the three BUFx2 clock stages that its skew repair had
-  added came out 2.4 to 5.1 ps slower each once routed, since new clock nets
-  carry lumped capacitance with no wire resistance until the closing
-  extraction.
+  10 ps margin, and the wires from their drivers to the inputs of the three
+  BUFx2 clock stages that its skew repair had added read 0.0 ps in the ECO
+  session and 2.0, 4.7 and 2.7 ps once routed: the drivers' nets kept the
+  extraction from before the edit, which has no wire to the new pins.
 - Skew within a lane (own check): 52.5 / 36.5 / 31.3 ps at SS in runs
   `eco-long` and `eco-rvt` (same clock tree), best 44.3 / 33.6 / 32.9 ps in
   run `eco-route`, against 30. The ECO stage's clock repair plans its BUFx2
