@@ -179,3 +179,26 @@ with no overflow: SS setup -103 ps with 18 extra iterations, or -47.7 ps with 30
 Margin at the corner. With vertical capacity cut by about a third on M3, M5 and M7 in the 3 x 3
 gcells around (28.2, 40.8) um, both families still route with no overflow. The floorplan check
 and the pin check against the base pass on both families.
+
+Detailed route
+--------------
+
+Run ``revb-route`` is ``make route VARIANT=revb`` on run ``revb-grt``'s database at commit
+8995263, alone on the machine apart from short probes, on eight threads. It ends with no
+violation after eight iterations:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23243.    (iteration 0, 31 min)
+   [INFO DRT-0199]   Number of violations = 3095.     (48 min)
+   [INFO DRT-0199]   Number of violations = 1897.     (33 min)
+   [INFO DRT-0199]   Number of violations = 61.       (16 min)
+   ... 10, 9, 9, then 0 after the stubborn tiles iteration
+   route: 0 violations left
+   Total wire length = 633969 um.
+   elapsed time = 02:33:30, peak = 30185.48 (MB)
+
+The base revision's route of run ``closure-pass`` took 1 h 52 min with 21,428, 2,596, 1,399 and
+44 violations in its first four iterations; the shorter core makes the first iterations of
+revision B about a third slower. Its ECO round, threshold swaps, fill and sign-off have not been
+run.

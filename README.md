@@ -23,8 +23,8 @@ at SS so far 44.3 / 33.6 / 32.9 ps in run `eco-route`).
 Revision B routes globally with no overflow (run `revb-grt`,
 runs/revb-grt-corner.rst); the one track of overflow recorded before was a
 congestion report left in the build folder by an older run. Its detailed
-route is described under Status; its ECO round and sign-off have not been
-run.
+route ends with 0 violations (run `revb-route`, 2 h 34 min on eight
+threads); its ECO round and sign-off have not been run.
 What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
@@ -78,7 +78,7 @@ figures).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | global route with no overflow in run `revb-keepout-3` (SS setup -47.7 ps), one track after repair in run `revb-make` (-102.8 ps); pin check and floorplan check pass; detailed route, ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
+| Revision B | every target above | global route with no overflow (run `revb-grt`, SS setup -102.8 ps before the ECO round), detailed route 0 violations (run `revb-route`); pin check and floorplan check pass; ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
 
 ## Size and LANES
 
@@ -184,7 +184,8 @@ Closed:
   (hold buffers after the tree 1,379, against 8,832 in the first pass).
 - Revision B: its own sign-off configuration (accepted by `lock` and
   `design` in CI), `[frozen]` table, outline goal, feed points and pin check
-  (passes on its placed database).
+  (passes on its placed database); global route with no overflow (run
+  `revb-grt`) and detailed route with 0 violations (run `revb-route`).
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. `make views VARIANT=base` wrote every view from the final database
   of run `eco-rvt` in 6.5 minutes (997 pins, SPEF of 90,308 nets at three
@@ -218,7 +219,7 @@ Open (each stands in signoff/pending):
   that.
 - runs/signoff.csv is recorded from run `eco-rvt`, whose verdict is SIGNOFF
   OPEN (slack, on the pending list).
-- Revision B after global route: detailed route as under Closed, and its
-  ECO round, threshold swaps and sign-off not run. Each detailed route or
+- Revision B after detailed route: its ECO round, threshold swaps, fill and
+  sign-off not run. Each detailed route or
   ECO round needs 31 to 36 GB, so one runs at a time on this machine.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
