@@ -200,5 +200,18 @@ violation after eight iterations:
 
 The base revision's route of run ``closure-pass`` took 1 h 52 min with 21,428, 2,596, 1,399 and
 44 violations in its first four iterations; the shorter core makes the first iterations of
-revision B about a third slower. Its ECO round, threshold swaps, fill and sign-off have not been
-run.
+revision B about a third slower.
+
+The routed wires were extracted in a scratch session with the kit's rules, as the ECO round
+does, and timed in the functional mode (scan_en free) at each corner. Counts are endpoints with
+a path below zero:
+
+::
+
+   probe: SS setup_ps -116.2 (31 endpoints below 0) hold_ps -31.2 (1 endpoints below 0)
+   probe: TT setup_ps 214.5 (0 endpoints below 0) hold_ps -32.6 (6 endpoints below 0)
+   probe: FF setup_ps 285.0 (0 endpoints below 0) hold_ps -32.1 (43 endpoints below 0)
+
+The base revision entered its ECO round at SS setup -86.2 ps on 55 endpoints and FF hold
+-15.6 ps, so revision B leaves its ECO round more to repair. Its ECO round, threshold swaps,
+fill and sign-off have not been run.

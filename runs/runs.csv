@@ -27,4 +27,4 @@ revb-make,revb,3,grt stopped (overflow 1),81616,,54.99,-102.8,,-35.7,1,not run,,
 eco-long,base,3,final,81616,93876,50.00,5.0,0.0,-2.0,0,0,12355,20.21,base-eco-long.rst
 revb-grt,revb,3,grt,81616,,54.99,-102.8,,-35.7,0,not run,,,revb-grt-corner.rst
 eco-rvt,base,3,final,81616,93876,50.00,5.0,0.0,-1.1,0,0,12355,20.20,base-eco-rvt.rst
-revb-route,revb,3,route,81616,,54.99,,,,0,0 (router),,,revb-grt-corner.rst
+revb-route,revb,3,route,81616,,54.99,-116.2,,-32.1,0,0 (router),,,revb-grt-corner.rst

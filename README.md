@@ -78,7 +78,7 @@ figures).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | global route with no overflow (run `revb-grt`, SS setup -102.8 ps before the ECO round), detailed route 0 violations (run `revb-route`); pin check and floorplan check pass; ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
+| Revision B | every target above | global route with no overflow (run `revb-grt`, SS setup -102.8 ps before the ECO round), detailed route 0 violations (run `revb-route`; extracted, SS setup -116.2 ps on 31 endpoints and FF hold -32.1 ps on 43 before the ECO round); pin check and floorplan check pass; ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
 
 ## Size and LANES
 
