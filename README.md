@@ -111,7 +111,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   changes; hold paths go from SLVT to LVT and then, for buffers and
   inverters only, to RVT), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each detailed route takes
-  about 100 minutes on eight threads and 31 to 36 GB.
+  about two to two and a half hours on eight threads and 30 to 36 GB.
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
