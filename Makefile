@@ -143,7 +143,7 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route.hash
 # ECO
 # Repair on extracted parasitics, with only the changed nets routed again.
 $(BUILD)/stamps/eco.hash: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/eco_extract.tcl flow/clock_skew_eco.tcl flow/clock_slew_eco.tcl flow/long_wire_eco.tcl $(ROUTE_INPUTS),$(VARIANT))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_estimate.tcl flow/spef_merge.py flow/clock_skew_eco.tcl flow/clock_slew_eco.tcl flow/long_wire_eco.tcl $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.hash
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/5_eco_extract.log | (grep -E '^eco|Error' || true)

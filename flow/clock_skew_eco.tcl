@@ -264,11 +264,12 @@ foreach line [skew_latest 12] {
   puts $skew_report [format "  late leaf %.1f ps %s %s %s" {*}$line]
 }
 
-# Every edit to a net's pins drops that net's extracted parasitics from the timing graph, which then
-# reads the net as unloaded. So the plan below is drawn from the resized but otherwise unedited
-# tree, in one pass, and the edits are made after it; the figures after them are indicative only.
-# The routed and extracted result is judged by the own clock check. An edited clock net reads
-# early by its lost wire delay, so the hold repair that follows keeps a wider margin.
+# An edit to a net's pins leaves that net's extraction without a wire to the new pins. So the plan
+# below is drawn from the resized but otherwise unedited tree, in one pass, and the edits are made
+# after it. The edited and new clock nets then get estimated wires (estimate_clock_edits, in the
+# ECO stage), so the figures after the edits rest on estimates for those nets. The routed and
+# extracted result is judged by the own clock check. The hold repair that follows keeps a wider
+# margin for the estimates' error.
 
 # LATE SMALL LEAVES
 # An ungated leaf of a few registers that is still the latest of its lane after resizing hangs
@@ -372,22 +373,25 @@ puts $skew_report "upper bounds: $bounds"
 
 # EARLY LEAVES
 # Whole BUFx2 stages, enough to bring each leaf's mean over its lane's bound less the window.
-set needed [dict create]
-dict for {driver lanes} $leaves {
-  set need ""
-  dict for {lane time} $lanes {
-    if {$lane eq "other"} {
-      continue
+proc skew_needed {leaves bounds} {
+  set needed [dict create]
+  dict for {driver lanes} $leaves {
+    set need ""
+    dict for {lane time} $lanes {
+      if {$lane eq "other"} {
+        continue
+      }
+      set floor [expr {[dict get $bounds $lane] - $::skew_window}]
+      set count [expr {$time >= $floor ? 0 : int(ceil(($floor - $time) / $::skew_stage_delay))}]
+      if {$need eq "" || $count < $need} {
+        set need $count
+      }
     }
-    set floor [expr {[dict get $bounds $lane] - $skew_window}]
-    set count [expr {$time >= $floor ? 0 : int(ceil(($floor - $time) / $skew_stage_delay))}]
-    if {$need eq "" || $count < $need} {
-      set need $count
-    }
+    dict set needed $driver [expr {$need eq "" ? 0 : $need}]
   }
-  dict set needed $driver [expr {$need eq "" ? 0 : $need}]
+  return $needed
 }
-set added [skew_place_stages $needed]
+set added [skew_place_stages [skew_needed $leaves $bounds]]
 
 # The late leaves are dissolved last, once the plan no longer reads timing.
 set skew_rehomed 0
@@ -407,7 +411,24 @@ foreach move $moves {
   incr skew_rehomed [llength $sinks]
   puts $skew_report [format "  %s: %d registers moved to %s, %.1f um away" $driver [llength $sinks] [$best getName] $distance]
 }
+puts $skew_report "clock nets given an estimated wire: [estimate_clock_edits]"
 report_worst_slack -max > /dev/null
-puts $skew_report [skew_line [format "after %d stages and %d registers moved (edited nets unannotated)" $added $skew_rehomed]]
+puts $skew_report [skew_line [format "after %d stages and %d registers moved (edited nets estimated)" $added $skew_rehomed]]
+
+# SECOND PASS
+# A stage ahead of a leaf driver puts a lighter BUFx2 input on the parent net in place of the leaf
+# buffer's, so the leaves left on that net speed up: in run eco-route unstaged leaves under staged
+# gates came out 5 to 12 ps earlier than the plan. With the edited nets estimated, the leaves are
+# judged again against the same bounds, and those still below the window get their stages.
+set added_again [skew_place_stages [skew_needed [skew_leaves] $bounds]]
+puts $skew_report "second pass: $added_again stages"
+if {$added_again > 0} {
+  puts $skew_report "clock nets given an estimated wire: [estimate_clock_edits]"
+  report_worst_slack -max > /dev/null
+  puts $skew_report [skew_line "after the second pass (edited nets estimated)"]
+}
+foreach line [skew_latest 12 -increasing] {
+  puts $skew_report [format "  early leaf %.1f ps %s %s %s" {*}$line]
+}
 close $skew_report
 puts "eco: $skew_added clock stages\n[exec cat $reports/eco_clock_skew.txt]"

@@ -8,8 +8,8 @@
 # half and legalized with the other new and changed cells. In run eco-split the copy hung on the
 # last BUFx2 skew stage beside the driver, and that stage, driving two leaf buffers, made both
 # halves 30 to 40 ps late.
-# A leaf net whose pins the skew repair has just edited has lost its extracted parasitics and
-# reads too fast here; the report lists the nets that were judged, so that such a net shows.
+# A leaf net whose pins the skew repair has just edited is read on its estimated wire here; the
+# report lists the nets that were judged.
 
 set clock_slew_split 52.0                ;# ps at TT on the routed extraction; the reroute moves it
 

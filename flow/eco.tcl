@@ -63,39 +63,90 @@ foreach net [$block getNets] {
   }
 }
 
+# WIRES OF EDITED CLOCK NETS
+# A clock net made by the clock edits has no extracted wire, and one that gained or lost a pin
+# keeps the extraction of its old pins, with no wire to a new one. In run eco-rvt the three nets
+# that fed new BUFx2 stages read 0.0 ps of wire to those stages and 2.0, 4.7 and 2.7 ps once
+# routed, so hold repair saw their registers clocked about 11 ps early and left a scan hop 1 ps
+# short. Each such net takes its placement estimate (a Steiner tree of its pins at the platform's
+# wire RC, flow/eco_clock_estimate.tcl, run on the edited database in a session of its own) in
+# place of its extraction, and every other net keeps its extraction (flow/spef_merge.py); the
+# merged file is read at each corner until the closing extraction. The clock skew repair calls
+# this after its edits, so that its closing figures and the slew repair after it read the
+# estimates, and the stage calls it again after the slew repair.
+proc estimate_clock_edits {} {
+  set new 0
+  set edited 0
+  set names {}
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::net_before $name]} {
+      incr new
+    } elseif {[dict get $::net_before $name] ne [net_key $net]} {
+      incr edited
+    } else {
+      continue
+    }
+    set sta_net [sta::find_net [string map {\\ {}} $name]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: clock net $name not found in the timing graph"
+    }
+    lappend names $name
+    lappend nets $sta_net
+  }
+  if {[llength $names] == 0} {
+    return "none"
+  }
+  set before [clock_load_arrival $nets]
+  set stem $::build/eco_clock_edits
+  write_db $stem.odb
+  set file [open $stem.nets w]
+  puts $file [join $names "\n"]
+  close $file
+  file delete -force $stem.estimate.spef
+  set ::env(ECO_ESTIMATE_DB) $stem.odb
+  set ::env(ECO_ESTIMATE_SPEF) $stem.estimate.spef
+  exec openroad -threads 4 -no_init -exit flow/eco_clock_estimate.tcl >& $stem.estimate.log
+  exec python3 flow/spef_merge.py $::build/5_route.spef $stem.estimate.spef $stem.nets $stem.spef >& $stem.merge.log
+  puts "eco: [exec cat $stem.merge.log]"
+  foreach corner $::lib_corners {
+    read_spef -corner $corner $stem.spef
+  }
+  return [format "%d new, %d edited, their loads' mean late arrival %.1f ps before and %.1f after" \
+    $new $edited $before [clock_load_arrival $nets]]
+}
+
+proc clock_load_arrival {nets} {
+  report_worst_slack -max > /dev/null
+  set sum 0.0
+  set count 0
+  foreach sta_net $nets {
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $time] || abs($time) > 1e6} {
+        error "eco: unreadable clock arrival '$time' at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
 # REPAIR
 # Small margins, since the parasitics are sign-off's own.
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
 source flow/clock_skew_eco.tcl
 source flow/clock_slew_eco.tcl
-
-# WIRE LOAD OF NEW CLOCK NETS
-# Nets made by the clock edits have no extracted wire, and read as bare pin loads they hid clock
-# lateness from hold repair in run eco-split. Each gets the capacitance of its half perimeter at
-# the platform's clock wire estimate until the closing extraction. A placement estimate cannot
-# serve here, because with the incremental global route open, setup repair then builds its trees
-# from global routes and stops (RSZ-0074).
-set clock_wire_cap 0.1445                ;# fF per um
-set clock_loaded_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [dict exists $net_before [$net getName]]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set sta_net [sta::find_net [string map {\\ {}} [$net getName]]]
-  set_load -wire_load [expr {$half_perimeter * $clock_wire_cap}] $sta_net
-  lappend clock_loaded_nets $sta_net
-}
-puts $eco_report "new clock nets given a wire load: [llength $clock_loaded_nets]"
+puts $eco_report "clock nets given an estimated wire: [estimate_clock_edits]"
 
 # The whole design is routed again below, so slew is repaired with a margin.
 set eco_slew_margin 10                   ;# percent of the limit
@@ -112,6 +163,20 @@ repair_timing -setup -skip_pin_swap -setup_margin [expr {max($eco_setup_margin, 
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -setup_margin 0 -hold_margin [expr {max($eco_hold_margin, $skew_hold_margin)}] -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_buffers]
+
+# CLOCK ARRIVALS AS REPAIRED
+# Each register's clock arrival, late (the slow corner's) and early (the fast corner's), as timing
+# repair saw it. The closing extraction compares them with the routed wires, which shows how far
+# the estimates of the edited clock nets were off.
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] [list \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+set arrivals_repaired [clock_arrivals]
 
 # LEGALIZATION
 # Cells that kept their master stay where they are, so only new and resized cells move.
@@ -185,9 +250,6 @@ write_db $build/5_eco.odb
 # RESULT
 # The database is written first, since extraction drops the router's patches. The patched wires
 # are extracted again for the closing figures.
-foreach sta_net $clock_loaded_nets {
-  set_load -wire_load 0 $sta_net
-}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_eco.spef
@@ -195,6 +257,33 @@ foreach corner $lib_corners {
   read_spef -corner $corner $build/5_eco.spef
 }
 puts $eco_report [slack_line after]
+set shifts {}
+dict for {name times} [clock_arrivals] {
+  if {![dict exists $arrivals_repaired $name]} {
+    continue
+  }
+  lassign [dict get $arrivals_repaired $name] late early
+  lassign $times late_routed early_routed
+  foreach value [list $late $early $late_routed $early_routed] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      error "eco: unreadable clock arrival '$value' at $name"
+    }
+  }
+  lappend shifts [list [expr {$early_routed - $early}] [expr {$late_routed - $late}] $name]
+}
+if {[llength $shifts] == 0} {
+  error "eco: no register clock arrival to compare"
+}
+set shifts [lsort -real -index 0 $shifts]
+set sum 0.0
+foreach shift $shifts {
+  set sum [expr {$sum + [lindex $shift 0]}]
+}
+puts $eco_report [format "clock arrival routed minus as repaired, early (FF): %d registers, mean %.1f ps, from %.1f to %.1f ps" \
+  [llength $shifts] [expr {$sum / [llength $shifts]}] [lindex $shifts 0 0] [lindex $shifts end 0]]
+foreach shift [lrange [lreverse $shifts] 0 9] {
+  puts $eco_report [format "  later by %.1f ps early, %.1f ps late: %s" {*}$shift]
+}
 close $eco_report
 puts "eco: [exec cat $reports/eco.txt]"
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $reports/eco_setup_paths.txt
