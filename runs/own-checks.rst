@@ -58,3 +58,12 @@ the reset released. The good netlist passes with none of the nine control output
 
 Icarus 13 cannot compile the RTL (unpacked array parameters in the constants package, named
 struct patterns in the MAC and the lane), so the four-state run uses the synthesized netlist.
+
+SPEF merge of the ECO stage (flow/spef_merge.py)
+------------------------------------------------
+
+``tests/spef_merge/check.py`` (a CI step) merges two small SPEF files: an extraction with a name
+map and an estimate with plain names. It passes on the committed script. A copy of the script
+that also kept the extracted block of a replaced net failed it
+(``AssertionError: ['*1', '*2', 'gen\\[0\\].net_b', 'new_net']``), and a chosen net missing from
+the estimate makes the script exit 1, which the check asserts.
