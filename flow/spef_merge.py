@@ -2,8 +2,11 @@
 
 Used by the ECO stage: the routed extraction stays for every net but the clock nets that the
 stage's clock edits made or changed, which take their placement estimate instead. Net names are
-compared without escapes. A chosen net that the estimate lacks is an error, and so is a file
-without nets. Nets of the extraction whose name map entry or block cannot be read are errors too.
+compared without escapes. The two files may differ in units (the extraction writes PF and OHM,
+the estimate FF and KOHM), so the estimate's capacitances and resistances are scaled to the
+extraction's units. A chosen net that the estimate lacks is an error, and so are a file without
+nets or units, an unknown unit, a value that cannot be read, and a name map entry or block of
+the extraction that cannot be read.
 
     python3 flow/spef_merge.py EXTRACTED.spef ESTIMATE.spef NETS.txt OUT.spef
 """
@@ -51,6 +54,58 @@ def name_map(lines):
     return names
 
 
+UNITS = {"C_UNIT": {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9},
+         "R_UNIT": {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}}
+
+
+def units(lines, path):
+    """Capacitance and resistance units of a file, in farads and ohms."""
+    found = {}
+    for line in lines:
+        if line.startswith("*D_NET "):
+            break
+        parts = line.split()
+        if parts and parts[0][1:] in UNITS:
+            key = parts[0][1:]
+            if len(parts) != 3 or parts[2].upper() not in UNITS[key]:
+                raise SystemExit(f"spef_merge: unknown unit line '{line}' in {path}")
+            found[key] = float(parts[1]) * UNITS[key][parts[2].upper()]
+    for key in UNITS:
+        if key not in found:
+            raise SystemExit(f"spef_merge: no *{key} in {path}")
+    return found["C_UNIT"], found["R_UNIT"]
+
+
+def scaled(block, cap_scale, res_scale):
+    """A *D_NET block with its total, *CAP and *RES values scaled."""
+    result = []
+    section = None
+    for line in block:
+        parts = line.split()
+        try:
+            if line.startswith("*D_NET "):
+                parts[2] = repr(float(parts[2]) * cap_scale)
+                line = " ".join(parts)
+            elif line.startswith("*CONN"):
+                section = "conn"
+            elif line.startswith("*CAP"):
+                section = "cap"
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                section = None
+            elif line.startswith("*") and section == "conn":
+                if "*L" in parts[3:] or "*S" in parts[3:]:
+                    raise SystemExit(f"spef_merge: load or slew on a connection is not carried over: '{line}'")
+            elif parts and section in ("cap", "res"):
+                parts[-1] = repr(float(parts[-1]) * (cap_scale if section == "cap" else res_scale))
+                line = " ".join(parts)
+        except (ValueError, IndexError):
+            raise SystemExit(f"spef_merge: unreadable line '{line}'")
+        result.append(line)
+    return result
+
+
 def net_of(line, names):
     parts = line.split()
     if len(parts) < 3:
@@ -70,6 +125,10 @@ def main():
     estimate = open(estimate_path).read().split("\n")
     names = name_map(extracted)
     estimate_names = name_map(estimate)
+    extracted_cap, extracted_res = units(extracted, extracted_path)
+    estimate_cap, estimate_res = units(estimate, estimate_path)
+    cap_scale = estimate_cap / extracted_cap
+    res_scale = estimate_res / extracted_res
 
     kept = []
     position = 0
@@ -95,7 +154,7 @@ def main():
             if estimate_names:
                 raise SystemExit("spef_merge: the estimate has a name map, which is not carried over")
             found.add(name)
-            added.extend(estimate[start:end])
+            added.extend(scaled(estimate[start:end], cap_scale, res_scale))
             added.append("")
     missing = chosen - found
     if missing:
@@ -105,7 +164,8 @@ def main():
         out.write("\n".join(kept).rstrip("\n") + "\n\n")
         out.write("\n".join(added))
     print(f"spef_merge: {extracted_blocks} extracted nets, {replaced} replaced, "
-          f"{len(found) - replaced} added, from {len(found)} estimated")
+          f"{len(found) - replaced} added, from {len(found)} estimated; "
+          f"capacitance scaled by {cap_scale:g}, resistance by {res_scale:g}")
 
 
 if __name__ == "__main__":
