@@ -106,5 +106,74 @@ the routed figure is the own clock check's.
   688 buffers), ending at +10.0 ps against the 10 ps margin. More endpoints miss hold because
   the staged registers now read later.
 - Cells legalized with the rest locked, largest move 15.7 um.
-- Detailed route: 21,339 violations after the first iteration (23 min, 35.5 GB) and 2,294
-  after the second (31 min, 38.9 GB peak).
+- 1,354 cells legalized with the rest locked (largest move 15.7 um); 2,445 nets touched, and
+  every one of the 89,272 signal and clock wires routed again from the incremental global route.
+- Detailed route: 21,339, 2,294, and after further iterations 1, 1, 1 and 0 violations, 1 h 25 min
+  on eight threads, 38.9 GB peak (run ``eco-long``: 1 h 57 min, 35.8 GB).
+
+::
+
+   before SS setup_ps -86.2 hold_ps 8.4 TT setup_ps 171.8 hold_ps -3.3 FF setup_ps 285.6 hold_ps -15.6
+   clock nets given an estimated wire: 338 new, 114 edited, their loads' mean late arrival 370.2 ps before and 371.8 after
+   changed_cells 1354 nets_touched 2445 wires_destroyed 89272
+   violations 0
+   after SS setup_ps -13.2 hold_ps 10.8 TT setup_ps 214.9 hold_ps 6.7 FF setup_ps 299.2 hold_ps -0.1
+
+How far the estimates were off
+------------------------------
+
+The stage now compares each register's clock arrival as its timing repair saw it with the
+closing extraction:
+
+::
+
+   clock arrival routed minus as repaired, early (FF): 11756 registers, mean -2.9 ps, from -22.0 to 5.0 ps
+     later by 5.0 ps early, 25.6 ps late: gen_lane[0].u_lane.u_mac.gen_pair[1].q_b_q[9]$_DFF_P_/CLK
+     later by 4.6 ps early, 9.9 ps late: record_accepted$_SDFF_PN0_/CLK
+
+At FF the routed clocks came 2.9 ps earlier than repair assumed on average, so the estimates are
+on the safe side for hold on most registers, but they spread from 22 ps early to 5 ps late. The
+ECO round's 10 ps hold margin covered all but one endpoint.
+
+Threshold swaps, fill and GDS
+-----------------------------
+
+::
+
+   eco_vt: before SS setup_ps -13.2 hold_ps 10.8 TT setup_ps 218.7 hold_ps 6.7 FF setup_ps 302.2 hold_ps -0.1
+   setup swaps 7
+   hold swaps 0
+   after SS setup_ps 6.0 hold_ps 10.8 TT setup_ps 218.7 hold_ps 6.7 FF setup_ps 302.2 hold_ps -0.1
+   final: 3 SLVT clock cells swapped to LVT
+
+The seven setup swaps to SLVT sit on three front-end group registers. The one hold miss left is
+again a scan hop with no cell between its flip-flops, in lane 2:
+
+::
+
+   gen_lane[2].u_lane.u_factor.history[0][41]$_DFF_P_/CLK        218.9
+   gen_lane[2].u_lane.u_factor.history[0][41]$_DFF_P_/QN    36.8  255.7
+   gen_lane[2].u_lane.u_recurrence.product_a[9]$_DFF_P_/SI   1.7  257.4
+   capture clock 253.5, uncertainty 10.0, pessimism -12.6, library hold time 6.5
+   slack (VIOLATED)                                                -0.1
+
+Its two registers are clocked 34.6 ps apart at FF, from two different gated subtrees of lane 2.
+The threshold-swap stage has no cell to swap on it.
+
+Own checks on the final database
+--------------------------------
+
+``make own-checks VARIANT=base``: floorplan, Vt mix (SLVT 20.16%, no RVT cell needed) and SRAM
+clock lead (71.6 ps least at FF) pass. Register skew within a lane:
+
+======  ===================  ========================  =====
+Corner  eco-rvt (0 / 1 / 2)  eco-estimate (0 / 1 / 2)  Limit
+======  ===================  ========================  =====
+SS      52.5 / 36.5 / 31.3   52.5 / 29.3 / 31.5        30
+TT      34.6 / 29.3 / 23.9   34.6 / 26.3 / 24.0        30
+FF      26.8 / 24.6 / 19.7   25.8 / 24.6 / 19.7        30
+======  ===================  ========================  =====
+
+Lane 1 now passes at every corner. Lane 0 is unchanged at 52.5 ps at SS: its latest leaf
+(``clock_split_2``, 10 registers) is too large for the skew repair to dissolve, and staging can
+only delay leaves. Lane 2 stays 1.5 ps over at SS.
