@@ -177,3 +177,39 @@ FF      26.8 / 24.6 / 19.7   25.8 / 24.6 / 19.7        30
 Lane 1 now passes at every corner. Lane 0 is unchanged at 52.5 ps at SS: its latest leaf
 (``clock_split_2``, 10 registers) is too large for the skew repair to dissolve, and staging can
 only delay leaves. Lane 2 stays 1.5 ps over at SS.
+
+Sign-off
+--------
+
+``signoff run signoff/fmm_engine.toml --record -j 8 --out build/signoff/base`` on the final
+database at commit 92e4378 (53 minutes):
+
+::
+
+   PASS lock, size, structure, placement, design, crossings, grid, equiv, lvs, coverage, bench,
+        parasitics, electrical, corners, macros, gatesim, exceptions, clocks, constrained, sdc,
+        power, drc, mutants, ir, goals
+   OPEN  slack        40 of 42 items passed
+           fail hold/func/FF: -8.1e-05 ns (at least 0), gen_lane[2].u_lane.u_factor.history[0][41]$_DFF_P_/QN to gen_lane[2].u_lane.u_recurrence.product_a[9]$_DFF_P_/SI; 1 of 24881 endpoints miss
+           fail hold/shift/FF: -8.1e-05 ns (at least 0), same path; 1 of 24867 endpoints miss
+   SIGNOFF OPEN fmm_engine-base (not signed off): 27 passed; open: slack
+
+Setup +5.992 ps at SS, slew 0.2967 ns worst at SS (limit 0.32), capacitance 17.46 fF, clock-pin
+slew 47.6 ps at TT, port skew 45.4 ps on clk_core at SS, IR drop 1.3337% on VDD and 1.2729% on
+VSS, power 86.7 mW at TT, 625,702 um of wire. ``make scan-sim`` (16 chains, 11,736 flops, 1,538
+shift cycles), ``make four-state`` (9 control outputs) and ``make views`` pass on the same
+database.
+
+=========================  ====================  ====================
+Figure                     eco-rvt               eco-estimate
+=========================  ====================  ====================
+Hold at FF                 -1.061 ps, 1 end      -0.081 ps, 1 end
+Setup at SS                +5.0 ps               +6.0 ps
+Hold buffers in the ECO    688                   910
+Lane skew at SS            52.5 / 36.5 / 31.3    52.5 / 29.3 / 31.5
+Verdict                    SIGNOFF OPEN          SIGNOFF OPEN
+=========================  ====================  ====================
+
+Next: a hold margin for scan hops between different gated subtrees that covers the estimates'
+spread, or a delay cell on such hops placed by the ECO round itself, and a rule for lane 0's late
+leaf. Each costs another ECO round and sign-off.

@@ -9,17 +9,17 @@ particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines: the base revision and revision B (a shorter north edge).
 
-![Routed base revision, cells and SRAMs of the final database of run eco-rvt](runs/base_routed.png)
+![Routed base revision, cells and SRAMs of the final database of run eco-estimate](runs/base_routed.png)
 
 The design is **not signed off**. The base revision is routed, repaired on
 extracted parasitics, and routed again with 0 violations. Its latest whole
-sign-off run (run `eco-rvt`, runs/base-eco-rvt.rst) ends in SIGNOFF OPEN:
-every check passes except hold at FF, which misses by 1.061 ps on one scan
-hop in lane 0, and that miss stands in signoff/pending. Setup (+5.0 ps at
-SS), slew and capacitance, clock-pin slew, port skew, DRC, LVS, equivalence,
-IR drop, the bench, mutants and the gate-level bench pass. Skew within a
-lane, an own check, is open: 52.5 / 36.5 / 31.3 ps at SS against 30 (best
-at SS so far 44.3 / 33.6 / 32.9 ps in run `eco-route`).
+sign-off run (run `eco-estimate`, runs/base-eco-estimate.rst, rebuilt from an
+empty build folder) ends in SIGNOFF OPEN: every check passes except hold at
+FF, which misses by 0.081 ps on one scan hop in lane 2, and that miss stands in
+signoff/pending. Setup (+6.0 ps at SS), slew and capacitance, clock-pin slew,
+port skew, DRC, LVS, equivalence, IR drop, the bench, mutants and the
+gate-level bench pass. Skew within a lane, an own check, is open: 52.5 /
+29.3 / 31.5 ps at SS against 30 (lane 1 passes at every corner).
 Revision B routes globally with no overflow (run `revb-grt`,
 runs/revb-grt-corner.rst); the one track of overflow recorded before was a
 congestion report left in the build folder by an older run. Its detailed
@@ -33,47 +33,48 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The figures below come from run `eco-rvt` (runs/runs.csv,
-runs/base-eco-rvt.rst) unless the row names another: `make final
-VARIANT=base` at commit 203c8c9 from the ECO database of run `eco-long`
-(threshold-swap stage with RVT, fill and GDS), then `signoff run
-signoff/fmm_engine.toml --record` on the final database at the same commit
-(runs/signoff.csv holds its figures), `make own-checks`, `make scan-sim` and
-`make four-state`. Run `eco-long` is `make final VARIANT=base` from the
-routed database of run `closure-pass` with the flow of commit 73825bc (ECO
-stage, threshold-swap stage, fill and GDS; runs/base-eco-long.rst). Runs `eco-route` and `eco-split` are the same from the
-flows of commits a530545 and 08fa1d3 (runs/base-eco-route.rst,
-runs/base-eco-split.rst). Run `closure-pass` (runs/base-closure.rst) is `make
-route VARIANT=base` with the flow of commit 86ecf55 from an empty build
-folder. Run `function` is `signoff run --only
-lock,design,bench,coverage,mutants` at commit 86ecf55.
+The figures below come from run `eco-estimate` (runs/runs.csv,
+runs/base-eco-estimate.rst) unless the row names another: `make route
+VARIANT=base` from an empty build folder at commit ebf73dd (run
+`closure-rebuild`, the same figures as run `closure-pass` to detailed route),
+then `make final VARIANT=base` at commit bcc03ef (ECO round with estimated
+wires on its edited clock nets, threshold-swap stage, fill and GDS), then
+`signoff run signoff/fmm_engine.toml --record` on the final database at
+commit 92e4378 (runs/signoff.csv holds its figures), `make own-checks`,
+`make scan-sim`, `make four-state` and `make views`. Runs `eco-rvt`,
+`eco-long`, `eco-route` and `eco-split` are earlier ECO rounds from run
+`closure-pass`'s routed database (runs/base-eco-rvt.rst,
+runs/base-eco-long.rst, runs/base-eco-route.rst, runs/base-eco-split.rst).
+Run `closure-pass` (runs/base-closure.rst) is `make route VARIANT=base` with
+the flow of commit 86ecf55 from an empty build folder. Run `function` is
+`signoff run --only lock,design,bench,coverage,mutants` at commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +5.0 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | -1.061 ps FF on one scan hop of lane 0, +5.2 ps TT, +11.7 ps SS; open (run `eco-long`: -2.005 ps on 11; run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +6.0 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | -0.081 ps FF on one scan hop of lane 2; TT and SS pass; open (run `eco-rvt`: -1.061 ps on one hop of lane 0; run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
 | Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.3 fF (limit 23.04), port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 47.0 ps worst, passes after the ECO stage split five leaf nets (run `eco-route`: 73.1 ps on 42 pins) | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | 45.4 ps clk_core at SS (limit 62.5), 32.8 ps clk_fabric (limit 125), passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 52.5 / 36.5 / 31.3 ps SS, 34.6 / 29.3 / 23.9 TT, 26.8 / 24.6 / 19.7 FF (lanes 0 / 1 / 2); open (best at SS, run `eco-route`: 44.3 / 33.6 / 32.9) | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 71.1 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 405.0 ps mean at SS (348.5 to 451.1), 294.3 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.3479% VDD, 1.2731% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.2967 ns worst at SS (limit 0.32), capacitance 17.46 fF (limit 23.04), port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 47.6 ps worst, passes after the ECO stage split five leaf nets | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | 45.4 ps clk_core at SS (limit 62.5), 33.7 ps clk_fabric (limit 125), passes | signoff `clocks` |
+| Skew within a lane | 30 ps | 52.5 / 29.3 / 31.5 ps SS, 34.6 / 26.3 / 24.0 TT, 25.8 / 24.6 / 19.7 FF (lanes 0 / 1 / 2); open, lane 1 passes (run `eco-rvt`: 52.5 / 36.5 / 31.3 at SS) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 71.6 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 406.6 ps mean at SS (349.8 to 452.7), 295.4 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.3337% VDD, 1.2729% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
 | Power | reported | 86.7 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 57 min, 35.8 GB peak) | 5_eco log |
+| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 25 min, 38.9 GB peak, 625,702 um) | 5_eco log |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` (run `function`) |
 | Lanes | 3 to 5 | 3 | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 93,876 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 94,135 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base) | 35,703.9 um2 | floorplan log |
-| SLVT share | at most 28% of instances | 20.20% in the final database, none in the clock tree or the flip-flops; 15 RVT hold-path buffers and inverters (0.02%) | own `check_vt.tcl` |
+| SLVT share | at most 28% of instances | 20.16% in the final database, none in the clock tree or the flip-flops; no RVT cell needed | own `check_vt.tcl` |
 | Coverage | 90% of lines and branches | 99.8%, 99.7% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
@@ -168,11 +169,16 @@ Closed:
   violations), and its ECO round on extracted parasitics, routed again with
   0 violations.
 - Base revision after the ECO round (runs `eco-route`, `eco-split`,
-  `eco-long` and `eco-rvt`): setup at SS in both modes, DRC, LVS,
-  equivalence, IR drop, power, the bench and the gate-level bench pass in
-  all four; hold passed in run `eco-route`, clock-pin slew passes from run
+  `eco-long`, `eco-rvt` and `eco-estimate`): setup at SS in both modes, DRC,
+  LVS, equivalence, IR drop, power, the bench and the gate-level bench pass
+  in all five; hold passed in run `eco-route`, clock-pin slew passes from run
   `eco-split`, slew and capacitance pass from run `eco-long`, and run
-  `eco-rvt` leaves one hold miss of 1.061 ps at FF. SRAM clock lead, the threshold mix, the
+  `eco-estimate` leaves one hold miss of 0.081 ps at FF.
+- The ECO stage times the clock nets that its clock edits made or changed on
+  a placement estimate merged into the routed extraction
+  (flow/eco_clock_estimate.tcl, flow/spef_merge.py, checked in CI), where
+  they kept a stale extraction before; its skew repair then judges the
+  leaves a second time (run `eco-estimate`, runs/base-eco-estimate.rst). SRAM clock lead, the threshold mix, the
   floorplan rules, scan shift and four-state pass in the own checks.
 - Long through-bus wires: the ECO stage puts one repeater halfway along each
   single-load net over 100 um whose extracted slew at SS is above 80% of the
@@ -188,37 +194,31 @@ Closed:
   `revb-grt`) and detailed route with 0 violations (run `revb-route`).
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. `make views VARIANT=base` wrote every view from the final database
-  of run `eco-rvt` in 6.5 minutes (997 pins, SPEF of 90,308 nets at three
-  corners, SDC of both modes, Liberty at SS, TT and FF). Views are not
+  of run `eco-estimate` (SPEF at three corners, SDC of both modes, Liberty at
+  SS, TT and FF, each corner in a session of its own). Views are not
   committed, and revision B has none yet.
 
 Open (each stands in signoff/pending):
 
-- Hold (signoff `slack`), run `eco-rvt`: -1.061 ps at FF in both modes on
-  one endpoint, the scan hop from `u_mac.capture[1]` to
-  `u_mac.rounded_previous[20]/SI` in lane 0, with no cell between the two
-  flip-flops. Its capture clock passes three BUFx2 stages that the ECO
-  round's skew repair added. Three attempts are recorded:
-  SLVT to LVT swaps (run `eco-long`, -2.005 ps on 11 endpoints), a routed
-  hold stage whose incremental detailed route stopped on DRT-1231 at a pin it
-  had not touched, and RVT swaps of data-path buffers and inverters (run
-  `eco-rvt`, 10 of the 11 closed; runs/base-eco-rvt.rst). The hop needs a
-  delay cell and so a route, and only the ECO round routes safely. Its cause
-  is in the ECO round: before its route the hop read +10.9 ps, just above the
-  10 ps margin, and the wires from their drivers to the inputs of the three
-  BUFx2 clock stages that its skew repair had added read 0.0 ps in the ECO
-  session and 2.0, 4.7 and 2.7 ps once routed: the drivers' nets kept the
-  extraction from before the edit, which has no wire to the new pins.
-- Skew within a lane (own check): 52.5 / 36.5 / 31.3 ps at SS in runs
-  `eco-long` and `eco-rvt` (same clock tree), best 44.3 / 33.6 / 32.9 ps in
-  run `eco-route`, against 30. The ECO stage's clock repair plans its BUFx2
-  stages on the routed extraction. In run `eco-route` staged leaves moved 20
-  to 21 ps a stage (the plan now counts 20), and unstaged leaves under the
-  same gates came out 5 to 12 ps early, because lighter BUFx2 inputs replaced
-  their siblings' leaf buffers on the shared nets; the plan does not model
-  that.
-- runs/signoff.csv is recorded from run `eco-rvt`, whose verdict is SIGNOFF
-  OPEN (slack, on the pending list).
+- Hold (signoff `slack`), run `eco-estimate`: -0.081 ps at FF in both modes
+  on one endpoint, the scan hop from `u_factor.history[0][41]` to
+  `u_recurrence.product_a[9]/SI` in lane 2, with no cell between the two
+  flip-flops, whose clocks come from two gated subtrees 34.6 ps apart at FF.
+  Four attempts are recorded: SLVT to LVT swaps (run `eco-long`, -2.005 ps on
+  11 endpoints), a routed hold stage that stopped on DRT-1231, RVT swaps (run
+  `eco-rvt`, -1.061 ps on one hop of lane 0), and the ECO round on estimated
+  clock wires (run `eco-estimate`, which closed lane 0's hop). Its hold
+  repair saw this hop at its 10 ps margin, and the routed clock arrivals at
+  FF came from 22.0 ps earlier to 5.0 ps later than its estimates, so the
+  margin does not cover the spread. The hop needs a delay cell and so a
+  route, and only the ECO round routes safely.
+- Skew within a lane (own check), run `eco-estimate`: 52.5 / 29.3 / 31.5 ps
+  at SS against 30; lane 1 passes at every corner. Lane 0 is bound by its
+  latest leaf (`clock_split_2`, 10 registers), above the size that the skew
+  repair dissolves (8), and staging can only delay leaves; lane 2 is 1.5 ps
+  over at SS.
+- runs/signoff.csv is recorded from run `eco-estimate`, whose verdict is
+  SIGNOFF OPEN (slack, on the pending list).
 - Revision B after detailed route: its ECO round, threshold swaps, fill and
   sign-off not run. Each detailed route or
   ECO round needs 31 to 36 GB, so one runs at a time on this machine.
