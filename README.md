@@ -112,7 +112,7 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   changes; hold paths go from SLVT to LVT and then, for buffers and
   inverters only, to RVT), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each detailed route takes
-  about two to two and a half hours on eight threads and 30 to 36 GB.
+  one and a half to two and a half hours on eight threads and 30 to 39 GB.
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
@@ -221,5 +221,5 @@ Open (each stands in signoff/pending):
   SIGNOFF OPEN (slack, on the pending list).
 - Revision B after detailed route: its ECO round, threshold swaps, fill and
   sign-off not run. Each detailed route or
-  ECO round needs 31 to 36 GB, so one runs at a time on this machine.
+  ECO round needs 31 to 39 GB, so one runs at a time on this machine.
 - Release 1.0 waits for SIGNOFF PASS on both revisions.
