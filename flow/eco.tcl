@@ -162,6 +162,113 @@ set eco_reroute_setup_margin 8           ;# ps
 repair_timing -setup -skip_pin_swap -setup_margin [expr {max($eco_setup_margin, $eco_reroute_setup_margin)}]
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -setup_margin 0 -hold_margin [expr {max($eco_hold_margin, $skew_hold_margin)}] -max_buffer_percent $hold_buffer_percent
+
+# ENDPOINTS ACROSS LEAVES
+# The clock nets edited above are timed on placement estimates, and the whole design is routed
+# again below. In run eco-estimate the routed clock arrivals at FF came out from 22.0 ps earlier to
+# 5.0 ps later than the estimates the repair above saw, by whole gated subtrees at once (the
+# registers under the edited leaves clkbuf_leaf_13 and clkbuf_leaf_25 and their clock gates moved
+# 10 to 22 ps earlier together). A hold check between two registers of one leaf net moves with
+# both and lost at most 5.0 ps of slack from repair to route; one between registers of two leaf
+# nets, or from an input, lost up to 17.1 ps, and a lane 2 scan hop repaired to the 10 ps margin
+# ended at -0.081 ps. So register data pins whose launch is a register on another clock net, or
+# an input, take a wider margin here; setup keeps the margin of the repair above, which the route
+# needs. For this pass alone every other endpoint below that margin is set aside by a hold false
+# path, which is removed after it; the hold false paths are counted before and after, and the
+# stage stops if the count differs.
+set cross_leaf_hold_margin 20.0          ;# ps
+
+proc hold_ends_below {margin} {
+  set ends [dict create]
+  foreach corner $::lib_corners {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      if {![dict exists $ends $name]} {
+        dict set ends $name [list $pin [get_property $end startpoint]]
+      }
+    }
+  }
+  return $ends
+}
+
+# The clock net at a register pin's CLK, or nothing for a port or a cell with no CLK pin.
+proc register_clock_net {pin} {
+  if {![regexp {/} [get_full_name $pin]]} {
+    return ""
+  }
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$iterm getNet] getName]
+}
+
+proc hold_false_paths {} {
+  set file $::build/eco_cross_leaf.sdc
+  write_sdc $file
+  set count [llength [regexp -all -inline -line {^set_false_path .*-hold} [exec cat $file]]]
+  file delete $file
+  return $count
+}
+
+proc worst_hold_of {pins} {
+  set line ""
+  foreach corner $::lib_corners {
+    set worst ""
+    foreach pin $pins {
+      set ends [find_timing_paths -to $pin -path_delay min -corner $corner]
+      if {[llength $ends] == 0} {
+        error "eco: no hold path to [get_full_name $pin]"
+      }
+      set slack [get_property [lindex $ends 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    append line [format " %s %.1f ps" $corner $worst]
+  }
+  return $line
+}
+
+set cross {}
+set others {}
+dict for {name ends} [hold_ends_below $cross_leaf_hold_margin] {
+  lassign $ends pin start
+  set capture_net [register_clock_net $pin]
+  set launch_net [register_clock_net $start]
+  set port_launch [expr {![regexp {/} [get_full_name $start]]}]
+  if {$capture_net ne "" && [regexp {/(D|SI)$} $name] && ($port_launch || ($launch_net ne "" && $launch_net ne $capture_net))} {
+    lappend cross $pin
+  } else {
+    lappend others $pin
+  }
+}
+puts $eco_report [format "endpoints below %.0f ps: %d across leaves, %d others set aside" \
+  $cross_leaf_hold_margin [llength $cross] [llength $others]]
+if {[llength $cross] > 0} {
+  puts $eco_report "worst hold across leaves before:[worst_hold_of $cross]"
+  set exceptions_before [hold_false_paths]
+  set cells_before [llength [$block getInsts]]
+  if {[llength $others] > 0} {
+    set_false_path -hold -to $others
+    if {[hold_false_paths] != $exceptions_before + 1} {
+      error "eco: the hold false path of the pass across leaves was not taken"
+    }
+  }
+  repair_timing -hold -setup_margin [expr {max($eco_setup_margin, $eco_reroute_setup_margin)}] \
+    -hold_margin $cross_leaf_hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[llength $others] > 0} {
+    unset_path_exceptions -hold -to $others
+  }
+  if {[hold_false_paths] != $exceptions_before} {
+    error "eco: the pass across leaves left [expr {[hold_false_paths] - $exceptions_before}] hold false paths behind"
+  }
+  puts $eco_report [format "hold buffers across leaves: %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+  puts $eco_report "worst hold across leaves after:[worst_hold_of $cross]"
+}
+puts $eco_report [slack_line "after hold repair"]
 set_dont_use [get_lib_cells $hold_buffers]
 
 # CLOCK ARRIVALS AS REPAIRED
