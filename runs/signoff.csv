@@ -1,16 +1,16 @@
 name,figure,value
 fmm_engine-base,bench_m2p_lane_cycles,90
 fmm_engine-base,bench_p2m_lane_cycles,90
-fmm_engine-base,cell_area_um2,12379.8
+fmm_engine-base,cell_area_um2,12499
 fmm_engine-base,core_area_um2,33995.5
 fmm_engine-base,die_area_um2,35703.9
 fmm_engine-base,excepted_endpoints,776
 fmm_engine-base,exceptions,14
-fmm_engine-base,hold_slack_ns,-8.1e-05
+fmm_engine-base,hold_slack_ns,0.007645
 fmm_engine-base,max_delays_ns,1.25
 fmm_engine-base,period_ns,1.25
-fmm_engine-base,power_mw,86.7099
-fmm_engine-base,setup_slack_ns,0.005992
+fmm_engine-base,power_mw,86.7574
+fmm_engine-base,setup_slack_ns,0.003391
 fmm_engine-base,synth_cells,81616
 fmm_engine-base,timed_endpoints,50664
-fmm_engine-base,wire_length_um,625702
+fmm_engine-base,wire_length_um,626513
