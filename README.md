@@ -9,22 +9,20 @@ particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines: the base revision and revision B (a shorter north edge).
 
-![Routed base revision, cells and SRAMs of the final database of run eco-estimate](runs/base_routed.png)
+![Routed base revision, cells and SRAMs of the final database of run eco-cross](runs/base_routed.png)
 
-The design is **not signed off**. The base revision is routed, repaired on
-extracted parasitics, and routed again with 0 violations. Its latest whole
-sign-off run (run `eco-estimate`, runs/base-eco-estimate.rst, rebuilt from an
-empty build folder) ends in SIGNOFF OPEN: every check passes except hold at
-FF, which misses by 0.081 ps on one scan hop in lane 2, and that miss stands in
-signoff/pending. Setup (+6.0 ps at SS), slew and capacitance, clock-pin slew,
-port skew, DRC, LVS, equivalence, IR drop, the bench, mutants and the
-gate-level bench pass. Skew within a lane, an own check, is open: 52.5 /
-29.3 / 31.5 ps at SS against 30 (lane 1 passes at every corner).
-Revision B routes globally with no overflow (run `revb-grt`,
-runs/revb-grt-corner.rst); the one track of overflow recorded before was a
-congestion report left in the build folder by an older run. Its detailed
-route ends with 0 violations (run `revb-route`, 2 h 34 min on eight
-threads); its ECO round and sign-off have not been run.
+The base revision is **signed off**: its whole sign-off run (run
+`eco-cross`, runs/base-eco-cross.rst: `make final` at commit 1d934a7 from the
+routed database of run `closure-rebuild`, then the sign-off run recorded in
+commit 25e8b17) ends in SIGNOFF PASS, 28 checks passed. Hold is +7.645 ps at FF and setup
++3.391 ps at SS; slew and capacitance, clock-pin slew, port skew, DRC, LVS,
+equivalence, IR drop, the bench, mutants and the gate-level bench pass.
+Skew within a lane, an own check from the plan, is open: 52.4 / 27.1 / 32.6
+ps at SS against 30 (lane 1 passes at every corner). Revision B routes
+globally with no overflow (run `revb-grt`, runs/revb-grt-corner.rst) and its
+detailed route ended with 0 violations (run `revb-route`, 2 h 34 min on eight
+threads); its ECO round and sign-off have not been run, so the design as a
+whole (both revisions, release 1.0) is not signed off.
 What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
@@ -33,18 +31,19 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The figures below come from run `eco-estimate` (runs/runs.csv,
-runs/base-eco-estimate.rst) unless the row names another: `make route
+The figures below come from run `eco-cross` (runs/runs.csv,
+runs/base-eco-cross.rst) unless the row names another: `make route
 VARIANT=base` from an empty build folder at commit ebf73dd (run
 `closure-rebuild`, the same figures as run `closure-pass` to detailed route),
-then `make final VARIANT=base` at commit bcc03ef (ECO round with estimated
-wires on its edited clock nets, threshold-swap stage, fill and GDS), then
-`signoff run signoff/fmm_engine.toml --record` on the final database at
-commit 92e4378 (runs/signoff.csv holds its figures), `make own-checks`,
-`make scan-sim`, `make four-state` and `make views`. Runs `eco-rvt`,
-`eco-long`, `eco-route` and `eco-split` are earlier ECO rounds from run
-`closure-pass`'s routed database (runs/base-eco-rvt.rst,
-runs/base-eco-long.rst, runs/base-eco-route.rst, runs/base-eco-split.rst).
+then `make final VARIANT=base` at commit 1d934a7 (ECO round with estimated
+wires on its edited clock nets and a 20 ps hold margin across leaf clock
+nets, threshold-swap stage, fill and GDS), then `signoff run
+signoff/fmm_engine.toml --record` on the final database (runs/signoff.csv
+holds its figures; commit 25e8b17 records it), `make own-checks`, `make
+scan-sim`, `make four-state` and `make views`. Runs `eco-estimate`,
+`eco-rvt`, `eco-long`, `eco-route` and `eco-split` are earlier ECO rounds
+(runs/base-eco-estimate.rst, runs/base-eco-rvt.rst, runs/base-eco-long.rst,
+runs/base-eco-route.rst, runs/base-eco-split.rst).
 Run `closure-pass` (runs/base-closure.rst) is `make route VARIANT=base` with
 the flow of commit 86ecf55 from an empty build folder. Run `function` is
 `signoff run --only lock,design,bench,coverage,mutants` at commit 86ecf55.
@@ -54,28 +53,28 @@ figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +6.0 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | -0.081 ps FF on one scan hop of lane 2; TT and SS pass; open (run `eco-rvt`: -1.061 ps on one hop of lane 0; run `eco-route`: +0.518 ps FF, passed) | signoff `slack` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.391 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | +7.645 ps FF, +15.605 ps TT, +27.052 ps SS, passes (run `eco-estimate`: -0.081 ps FF on one scan hop) | signoff `slack` |
 | Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.2967 ns worst at SS (limit 0.32), capacitance 17.46 fF (limit 23.04), port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 47.6 ps worst, passes after the ECO stage split five leaf nets | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | 45.4 ps clk_core at SS (limit 62.5), 33.7 ps clk_fabric (limit 125), passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 52.5 / 29.3 / 31.5 ps SS, 34.6 / 26.3 / 24.0 TT, 25.8 / 24.6 / 19.7 FF (lanes 0 / 1 / 2); open, lane 1 passes (run `eco-rvt`: 52.5 / 36.5 / 31.3 at SS) | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 71.6 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 406.6 ps mean at SS (349.8 to 452.7), 295.4 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.3337% VDD, 1.2729% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
-| Power | reported | 86.7 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 25 min, 38.9 GB peak, 625,702 um) | 5_eco log |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 47.1 ps worst, passes after the ECO stage split five leaf nets | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), passes | signoff `clocks` |
+| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open, lane 1 passes (run `eco-estimate`: 52.5 / 29.3 / 31.5 at SS) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 72.0 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 406.3 ps mean at SS (349.5 to 452.4), 295.3 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.3399% VDD, 1.2807% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
+| Power | reported | 86.76 mW at TT | signoff `power` |
+| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 27 min, 38.6 GB peak, 626,512 um) | 5_eco log |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` (run `function`) |
 | Lanes | 3 to 5 | 3 | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 94,135 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 95,302 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base) | 35,703.9 um2 | floorplan log |
-| SLVT share | at most 28% of instances | 20.16% in the final database, none in the clock tree or the flip-flops; no RVT cell needed | own `check_vt.tcl` |
-| Coverage | 90% of lines and branches | 99.8%, 99.7% | signoff `coverage` |
+| SLVT share | at most 28% of instances | 19.91% in the final database, none in the clock tree or the flip-flops; no RVT cell needed | own `check_vt.tcl` |
+| Coverage | 90% of lines and branches | 99.822%, 99.749% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
@@ -106,7 +105,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 - Flow: `make final VARIANT=base` (or `revb`) runs synthesis, floorplan,
   power grid, placement, clock tree, global and detailed route, the ECO round
   on extracted parasitics (clock skew, clock-pin slew, design repair,
-  repeaters on long wires, setup and hold repair, then every wire routed
+  repeaters on long wires, setup and hold repair, hold to a wider margin
+  across leaf clock nets, then every wire routed
   again), the threshold-swap stage for the setup and hold misses
   that the new route leaves (`make eco-vt`, no cell moves and no wire
   changes; hold paths go from SLVT to LVT and then, for buffers and
@@ -168,12 +168,18 @@ Closed:
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
   0 violations.
-- Base revision after the ECO round (runs `eco-route`, `eco-split`,
-  `eco-long`, `eco-rvt` and `eco-estimate`): setup at SS in both modes, DRC,
-  LVS, equivalence, IR drop, power, the bench and the gate-level bench pass
-  in all five; hold passed in run `eco-route`, clock-pin slew passes from run
-  `eco-split`, slew and capacitance pass from run `eco-long`, and run
-  `eco-estimate` leaves one hold miss of 0.081 ps at FF.
+- Base revision: SIGNOFF PASS in run `eco-cross` (runs/base-eco-cross.rst),
+  the whole sign-off run on the final database of `make final VARIANT=base`
+  at commit 1d934a7, with hold +7.645 ps at FF and setup +3.391 ps at SS.
+  The earlier ECO rounds (runs `eco-route`, `eco-split`, `eco-long`,
+  `eco-rvt` and `eco-estimate`) each left a hold miss or an electrical miss.
+- The ECO stage repairs hold at register data pins launched from another
+  leaf clock net, or from an input, to 20 ps, and the rest to 10 ps. Run
+  `eco-estimate`'s repaired and routed hold slacks, compared endpoint by
+  endpoint, showed that checks within one leaf net lost at most 5.0 ps from
+  repair to route and checks across leaf nets up to 17.1 ps, since whole
+  gated subtrees under edited leaves came out 10 to 22 ps earlier once
+  routed.
 - The ECO stage times the clock nets that its clock edits made or changed on
   a placement estimate merged into the routed extraction
   (flow/eco_clock_estimate.tcl, flow/spef_merge.py, checked in CI), where
@@ -194,31 +200,25 @@ Closed:
   `revb-grt`) and detailed route with 0 violations (run `revb-route`).
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. `make views VARIANT=base` wrote every view from the final database
-  of run `eco-estimate` (SPEF at three corners, SDC of both modes, Liberty at
+  of run `eco-cross` (SPEF at three corners, SDC of both modes, Liberty at
   SS, TT and FF, each corner in a session of its own). Views are not
   committed, and revision B has none yet.
 
-Open (each stands in signoff/pending):
+Open (lane skew stands in signoff/pending):
 
-- Hold (signoff `slack`), run `eco-estimate`: -0.081 ps at FF in both modes
-  on one endpoint, the scan hop from `u_factor.history[0][41]` to
-  `u_recurrence.product_a[9]/SI` in lane 2, with no cell between the two
-  flip-flops, whose clocks come from two gated subtrees 34.6 ps apart at FF.
-  Four attempts are recorded: SLVT to LVT swaps (run `eco-long`, -2.005 ps on
-  11 endpoints), a routed hold stage that stopped on DRT-1231, RVT swaps (run
-  `eco-rvt`, -1.061 ps on one hop of lane 0), and the ECO round on estimated
-  clock wires (run `eco-estimate`, which closed lane 0's hop). Its hold
-  repair saw this hop at its 10 ps margin, and the routed clock arrivals at
-  FF came from 22.0 ps earlier to 5.0 ps later than its estimates, so the
-  margin does not cover the spread. The hop needs a delay cell and so a
-  route, and only the ECO round routes safely.
-- Skew within a lane (own check), run `eco-estimate`: 52.5 / 29.3 / 31.5 ps
-  at SS against 30; lane 1 passes at every corner. Lane 0 is bound by its
-  latest leaf (`clock_split_2`, 10 registers), above the size that the skew
-  repair dissolves (8), and staging can only delay leaves; lane 2 is 1.5 ps
-  over at SS.
-- runs/signoff.csv is recorded from run `eco-estimate`, whose verdict is
-  SIGNOFF OPEN (slack, on the pending list).
+- Skew within a lane (own check), run `eco-cross`: 52.4 / 27.1 / 32.6 ps
+  at SS against 30; lane 1 passes at every corner, lane 2 is 2.6 ps over at
+  SS. Lane 0's latest registers are the six that the clock-pin slew repair
+  moves to a leaf of their own, about 25 ps later at SS than that repair
+  estimated; without them lane 0 still spreads 53.2 ps at SS in a timing
+  session on the same database, so more than one leaf binds it. The skew
+  repair can only delay leaves, and it judges its edits on estimated wires.
+  This check is the plan's, not a sign-off item, and it does not stop
+  SIGNOFF PASS. Three kinds of attempt are recorded: leaf balance and scan
+  order at the clock tree (runs/base-closure.rst), the ECO stage's skew
+  repair on extracted wires (runs/base-skew-eco.rst, runs/base-eco-route.rst)
+  and its second pass on estimated wires (runs/base-eco-estimate.rst); lane 0
+  at SS went from 69.9 ps (run `first-route`) to 52.4 ps.
 - Revision B after detailed route: its ECO round, threshold swaps, fill and
   sign-off not run. Each detailed route or
   ECO round needs 31 to 39 GB, so one runs at a time on this machine.
