@@ -31,3 +31,4 @@ revb-route,revb,3,route,81616,,54.99,-116.2,,-32.1,0,0 (router),,,revb-grt-corne
 closure-rebuild,base,3,route,81630,87529,50.00,-126.8,,-6.0,0,0 (router),,,base-eco-estimate.rst
 eco-estimate,base,3,final,81616,94135,50.00,6.0,0.0,-0.081,0,0,,20.16,base-eco-estimate.rst
 eco-cross,base,3,final,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-eco-cross.rst
+base-release,base,3,release,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-release.rst

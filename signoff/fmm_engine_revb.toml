@@ -152,4 +152,5 @@ reason = "the status snapshot is held in the core while the request toggle cross
 [[extra_bench]]
 top = "fmm_engine_tb"
 files = ["tb/fmm_reference_pkg.sv", "tb/fmm_engine_tb.sv"]
-plusargs = ["+test=records", "+test=test_mode", "+test=leaf_done"]
+plusargs = ["+test=records", "+test=test_mode", "+test=leaf_done", "+test=merge_rate", "+test=pair_end_reset",
+            "+test=open_batch"]
