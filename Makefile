@@ -223,6 +223,15 @@ signoff:
 	$(MAKE) views VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
+# RELEASE
+# The release bars count the bench alone for mutants and fail on any open item of the sign-off
+# command. Its figures are compared with runs/signoff.csv, not written.
+.PHONY: release
+release:
+	$(MAKE) final VARIANT=$(VARIANT)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/$(VARIANT)-release \
+	  2>&1 | tee $(BUILD)/logs/release.log
+
 # CI
 # The test command: model checks, the bench and mutants through signoff, the flow through
 # global placement with its checks, and the early sign-off run on the placed database.
