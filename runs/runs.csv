@@ -32,3 +32,4 @@ closure-rebuild,base,3,route,81630,87529,50.00,-126.8,,-6.0,0,0 (router),,,base-
 eco-estimate,base,3,final,81616,94135,50.00,6.0,0.0,-0.081,0,0,,20.16,base-eco-estimate.rst
 eco-cross,base,3,final,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-eco-cross.rst
 base-release,base,3,release,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-release.rst
+revb-eco,revb,3,final,81616,93736,54.99,5.6,0.0,-1.6,0,1 (routing check),12362,19.86,revb-eco.rst

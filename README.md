@@ -16,13 +16,18 @@ The base revision is **signed off**: its whole sign-off run (run
 routed database of run `closure-rebuild`, then the sign-off run recorded in
 commit 25e8b17) ends in SIGNOFF PASS, 28 checks passed. Hold is +7.645 ps at FF and setup
 +3.391 ps at SS; slew and capacitance, clock-pin slew, port skew, DRC, LVS,
-equivalence, IR drop, the bench, mutants and the gate-level bench pass.
+equivalence, IR drop, the bench, mutants and the gate-level bench pass. A
+release run on the same database (run `base-release`, runs/base-release.rst)
+also ends in SIGNOFF PASS, with the bench alone meeting the release bars for
+mutants.
 Skew within a lane, an own check from the plan, is open: 52.4 / 27.1 / 32.6
-ps at SS against 30 (lane 1 passes at every corner). Revision B routes
-globally with no overflow (run `revb-grt`, runs/revb-grt-corner.rst) and its
-detailed route ended with 0 violations (run `revb-route`, 2 h 34 min on eight
-threads); its ECO round and sign-off have not been run, so the design as a
-whole (both revisions, release 1.0) is not signed off.
+ps at SS against 30 (lane 1 passes at every corner). Revision B has been
+routed and taken through its ECO round (run `revb-eco`, runs/revb-eco.rst),
+but the layout checks of the sign-off command on its final database show one
+hold miss at SS (-1.62 ps, an SRAM read into lane 0), one slew miss at SS
+(0.3519 ns against 0.32), clock-pin slew over 60 ps on 7 pins at TT and one
+M3 spacing marker, so revision B, and with it the design as a whole and
+release 1.0, is not signed off.
 What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
@@ -78,7 +83,7 @@ figures).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | global route with no overflow (run `revb-grt`, SS setup -102.8 ps before the ECO round), detailed route 0 violations (run `revb-route`; extracted, SS setup -116.2 ps on 31 endpoints and FF hold -32.1 ps on 43 before the ECO round); pin check and floorplan check pass; ECO round and sign-off not run | own `check_pins.tcl`, runs/revb-grt-corner.rst |
+| Revision B | every target above | run `revb-eco`, layout checks of the sign-off command only: open are hold -1.62 ps at SS on one endpoint, slew 0.3519 ns at SS on one pin, clock-pin slew 62.3 ps at TT on 7 pins and one M3 spacing marker; setup at SS passes (+5.602 ps); IR drop 1.124% VDD and 1.3404% VSS; grid, DRC, LVS, frozen pins and equivalence pass; lane skew 112.7 / 35.7 / 31.4 ps at SS; pin check, floorplan check and Vt mix pass | signoff `--only`, own checks, runs/revb-eco.rst |
 
 ## Size and LANES
 
@@ -119,6 +124,9 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   scan shift simulation (`make scan-sim`), the four-state simulation
   (`make four-state`) and the hand-off views. It takes about three hours and
   stays out of CI.
+- Release: `make release VARIANT=base` (or `revb`) runs the sign-off command
+  with the release bars, under which the bench alone must meet the mutant
+  bars and any open item of the command fails.
 - Hand-off views: `make views VARIANT=...` writes the routed database, GDS,
   netlist, SPEF at SS, TT and FF, SDC for `func` and `shift`, a LEF abstract,
   Liberty at SS, TT and FF and a pin-order file into build/VARIANT/views/.
@@ -194,17 +202,24 @@ Closed:
 - `test_mode` and `scan_en` trees and a buffer at every port, built in the
   flow; the split of wide clock leaves; scan chains ordered by clock arrival
   (hold buffers after the tree 1,379, against 8,832 in the first pass).
+- Base revision: release run `base-release` (runs/base-release.rst), SIGNOFF
+  PASS with 29 checks passed; the bench alone catches 27 of 30 and 18 of 20
+  mutants against release bars of 85% and 70%.
 - Revision B: its own sign-off configuration (accepted by `lock` and
-  `design` in CI), `[frozen]` table, outline goal, feed points and pin check
-  (passes on its placed database); global route with no overflow (run
-  `revb-grt`) and detailed route with 0 violations (run `revb-route`).
+  `design` in CI), `[frozen]` table, outline goal, feed points and pin check;
+  detailed route and ECO round with 0 routing violations (run `revb-eco`),
+  final database and GDS. On that database the pin check passes (west, east
+  and south pins unmoved, north pins 7.920 um lower in the base's order and
+  x), and the sign-off command's layout checks pass except four items (see
+  Open).
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. `make views VARIANT=base` wrote every view from the final database
   of run `eco-cross` (SPEF at three corners, SDC of both modes, Liberty at
-  SS, TT and FF, each corner in a session of its own). Views are not
-  committed, and revision B has none yet.
+  SS, TT and FF, each corner in a session of its own). `make views
+  VARIANT=revb` wrote every view from the final database of run `revb-eco`.
+  Views are not committed.
 
-Open (lane skew stands in signoff/pending):
+Open (each item stands in signoff/pending):
 
 - Skew within a lane (own check), run `eco-cross`: 52.4 / 27.1 / 32.6 ps
   at SS against 30; lane 1 passes at every corner, lane 2 is 2.6 ps over at
@@ -218,8 +233,20 @@ Open (lane skew stands in signoff/pending):
   order at the clock tree (runs/base-closure.rst), the ECO stage's skew
   repair on extracted wires (runs/base-skew-eco.rst, runs/base-eco-route.rst)
   and its second pass on estimated wires (runs/base-eco-estimate.rst); lane 0
-  at SS went from 69.9 ps (run `first-route`) to 52.4 ps.
-- Revision B after detailed route: its ECO round, threshold swaps, fill and
-  sign-off not run. Each detailed route or
-  ECO round needs 31 to 39 GB, so one runs at a time on this machine.
-- Release 1.0 waits for SIGNOFF PASS on both revisions.
+  at SS went from 69.9 ps (run `first-route`) to 52.4 ps. Revision B (run
+  `revb-eco`) reads 112.7 / 35.7 / 31.4 ps at SS, with lane 0's registers
+  around the corner where the second particle buffer meets lane 0's bank.
+- Revision B, run `revb-eco` (signoff/pending): hold at SS -1.62 ps on
+  lane 0's SRAM read `rd_out[20]` into `exp_rdata[20]`, whose clock branch
+  carries four skew-repair delay stages. The ECO stage's cross-leaf hold pass
+  looks for a `CLK` pin at the launch, so it took this SRAM launch (pin `clk`)
+  as one within a leaf and repaired it to 10 ps only; it lost 11.8 ps once
+  routed. Slew at SS is 0.3519 ns against 0.32 on the wire from
+  `gen_lane[2].u_lane.exp_rdata[51]` to `_143192_`. Clock-pin slew at TT
+  is 62.3 ps on 7 pins of the `u_regs.phase_address` leaf, and the routing
+  check finds one corner-spacing marker on M3 that the router did not count.
+  All four need another ECO round with new cells or wires (about two hours,
+  39 GB). The bench,
+  coverage, mutants, gate-level bench and RTL match were not run on revision
+  B's final database.
+- Release 1.0 waits for SIGNOFF PASS on revision B.
