@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn gplace place cts grt route eco eco-vt final picture check ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn gplace place cts grt route eco eco-vt eco-fix final picture check ci-flow clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -50,6 +50,7 @@ grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 eco-vt: $(BUILD)/5_eco_vt.odb
+eco-fix: $(BUILD)/5_eco_fix.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png
 picture: $(BUILD)/3_place.png
 
@@ -156,10 +157,20 @@ $(BUILD)/stamps/eco_vt.hash: $(BUILD)/5_eco.odb FORCE
 $(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
 	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_eco_vt.log | (grep -E '^eco_vt|^swap|Error' || true)
 
+# Last repairs on the extracted wires of the ECO round (hold, slew, clock-pin slew, listed nets),
+# with only the touched nets routed again. With nothing to mend it copies its input, and the copy
+# keeps its input's date, so it is touched.
+$(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_vt.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
+	openroad -threads 8 -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)
+	touch $@
+
 # FILL, FINAL DATABASE AND GDS
 # ECO=0 takes the routed database as it stands, to judge a route without the ECO round.
 ECO ?= 1
-FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_vt.odb)
+FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_fix.odb)
 
 $(BUILD)/stamps/final.hash: $(FINAL_INPUT) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(ROUTE_INPUTS),$(VARIANT) $(ECO))
