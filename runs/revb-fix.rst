@@ -1,0 +1,93 @@
+Revision B last-repairs stage
+=============================
+
+Run ``revb-fix`` is ``make eco-fix VARIANT=revb``: the new stage flow/eco_fix.tcl on the
+threshold-swapped database of run ``revb-eco`` (build/revb/5_eco_vt.odb, with the ECO round's
+extraction build/revb/5_eco.spef). It mends the four items that the layout checks of run
+``revb-eco`` left open without routing the whole design again. Figures come from the stage's
+report build/revb/reports/eco_fix.txt and its log.
+
+What the stage finds
+--------------------
+
+On the ECO round's extracted wires the stage reads the same items as the sign-off command did in
+run ``revb-eco``, which shows that its three searches find what they look for:
+
+::
+
+   before SS setup_ps 5.6 hold_ps -1.6 TT setup_ps 227.2 hold_ps 10.3 FF setup_ps 287.9 hold_ps 5.7
+   found: 1 hold endpoints below 0 ps, 1 pins over their slew limit, 1 clock leaf nets over 60.0 ps at TT
+     hold gen_lane[0].u_lane.exp_rdata[20]$_DFF_P_/D -1.62 ps
+     slew _143192_/A 351.9 ps against 320.0 at SS
+     clock slew u_regs.phase_address[4]$_DFF_P_/CLK 62.3 ps on clknet_3_7_0_clk_fabric_regs
+     (and six more pins of the same leaf, 60.6 to 62.3 ps)
+
+On the base revision's database (run ``eco-cross``) it finds nothing, and copies the database
+unchanged: ``cmp`` shows the copy equal to its input byte for byte, and ``make final
+VARIANT=base`` then wrote the same 6_final.odb, .def and .v as before (equal checksums; the GDS
+and SPEF differ only in their date fields, 284 bytes of the GDS). The base keeps the database it
+was signed off on.
+
+Edits on revision B
+-------------------
+
+- Clock-pin slew: a BUFx12 halfway between the leaf driver (150.2, 7.4 um) and its seven
+  registers (211 to 216 um); legalized at 166.374, 5.130 um, so it drives 45 um of the 60.
+- Slew: a BUFx4 halfway along the 38 um wire from ``exp_rdata[51]`` to ``_143192_``; the half
+  way point lies in a full area, and legalization put it at 203.094, 18.090 um, beside the
+  driving flip-flop, so it acts as a stronger driver for the long wire.
+- Hold: the hold repair, with every other endpoint below 8 ps set aside (16 of them), put one
+  HB4xp67 before ``exp_rdata[20]`` (RSZ-0032: 1 hold buffer).
+- The two nets of the corner-spacing marker (flow/eco_fix_reroute.txt) lose their wires.
+- The nets of the 21 cells beside the three new cells lose their wires too, since a kept wire at
+  a pin whose access changed stops the router (DRT-1231).
+
+Router
+------
+
+The stage took four runs, none of which completed. In the first, a unit slip set no endpoint
+aside (the timer gives slack in ps and the search was given seconds), and the hold repair added
+17 buffers. Runs 2 to 4 made the edits above.
+
+=====  =========================================  ==============================================
+Run    Wires destroyed                            End
+=====  =========================================  ==============================================
+1      touched nets and the nets of cells beside  DRT-1231 at ``rec_data[15]$_DFF_P_/SE``,
+       the 19 new cells                           26 minutes into iteration 0
+2      touched nets and those beside the three    DRT-1231 at the same pin, at the same point
+       new cells (70)
+3      as 2, and the four nets of                 iteration 0 ended at 1,671 markers, iteration 1
+       ``rec_data[15]`` (74)                      at 1,385; DRT-1231 at ``rec_data[69]$_DFF_P_/SE``
+                                                  as iteration 2 began
+4      as 3, with ``-droute_end_iter 2``          iterations 0 and 1 as in run 3; the router began
+                                                  iteration 2 all the same and stopped there with
+                                                  DRT-1231 at ``rec_data[69]$_DFF_P_/SE`` and
+                                                  ``gen_lane[2].u_lane.gen_result[1].leaf_a_q[1]$_DFF_P_/D``
+=====  =========================================  ==============================================
+
+Each run held about 34 GB on eight threads; runs 3 and 4 each took 65 minutes to the failure.
+``rec_data[15]`` stands at (82.6, 45.1) um, far from every edit, so the failing pins are not
+beside an edited cell. A pin-access run of its own on the unedited database gave every core pin
+the same preferred access point as the database already held (305,536 pins, none different).
+Iteration 1 of run 3 ended with 437 Metal Spacing markers on M1, 932 on M2, 9 end-of-line
+keep-out markers on M2 and a few others, spread over the whole die. The router's rule check marks
+them on the routed database as read back from disk (the same check marked 8 such stubs in a 14 by
+12 um window around the corner-spacing marker of run ``revb-eco``), while the ECO round's route
+ended with 0 and the sign-off command's routing check counted one marker in all. Each iteration
+rips up nets beside these markers all over the die and reaches untouched pins whose access it
+cannot rebuild.
+
+Result
+------
+
+The stage has not completed on revision B, so it is kept out of the chain to the final database
+(the Makefile's ``FINAL_INPUT`` stays the threshold-swapped database, and ``make final
+VARIANT=revb`` still rebuilds the final database of run ``revb-eco``). The four items of run
+``revb-eco`` stay open in signoff/pending. What was not tried, for want of time in this session:
+
+- the same edits with every wire destroyed and routed again, as the ECO round does (about two
+  hours of routing, after which hold moved by up to 12 ps in run ``revb-eco``);
+- a route that stops after iteration 0 (``-droute_end_iter 1``), judged by the sign-off command's
+  routing check rather than by the router's count;
+- for the hold item alone, a threshold swap of ``_101434_`` and ``_101435_`` to RVT, which needs
+  the RVT AO and SIMPLE libraries in the flow's and the sign-off command's views.

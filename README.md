@@ -27,7 +27,11 @@ but the layout checks of the sign-off command on its final database show one
 hold miss at SS (-1.62 ps, an SRAM read into lane 0), one slew miss at SS
 (0.3519 ns against 0.32), clock-pin slew over 60 ps on 7 pins at TT and one
 M3 spacing marker, so revision B, and with it the design as a whole and
-release 1.0, is not signed off.
+release 1.0, is not signed off. A last-repairs stage that mends these four
+items with local edits (`make eco-fix`, run `revb-fix`, runs/revb-fix.rst)
+finds exactly them, but its partial route stopped in each of four runs with
+the router's DRT-1231 on pins it had not touched, so it is not yet in the
+chain to the final database.
 What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
@@ -118,6 +122,13 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   inverters only, to RVT), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each detailed route takes
   one and a half to two and a half hours on eight threads and 30 to 39 GB.
+- Last repairs (not in the chain to the final database yet):
+  `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the threshold-swapped
+  database. It finds hold below 0 ps, slew over the limit and register
+  clock-pin slew over 60 ps at TT on the ECO round's extraction, mends them
+  with local cells, and routes again only the touched nets, the nets of
+  cells beside new cells and the nets listed in flow/eco_fix_reroute.txt.
+  With nothing found it copies its input unchanged (the base revision).
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
@@ -245,8 +256,17 @@ Open (each item stands in signoff/pending):
   `gen_lane[2].u_lane.exp_rdata[51]` to `_143192_`. Clock-pin slew at TT
   is 62.3 ps on 7 pins of the `u_regs.phase_address` leaf, and the routing
   check finds one corner-spacing marker on M3 that the router did not count.
-  All four need another ECO round with new cells or wires (about two hours,
-  39 GB). The bench,
+  All four need new cells or wires. The last-repairs stage (run `revb-fix`,
+  runs/revb-fix.rst) read the same four items on the ECO round's extraction
+  and placed a clock buffer, a slew buffer and one hold buffer, but in each of
+  its four runs the partial route stopped with DRT-1231 (no access point) on
+  pins of cells it had not touched: the router's rule check marks about 1,400
+  M1 and M2 spacing markers on the routed database as read back from disk,
+  and ripping up nets beside them all over the die reaches pins whose access
+  it cannot rebuild. Not tried yet: the same edits with every wire routed
+  again (about two hours), a route that stops after iteration 0 and is judged
+  by the sign-off command's routing check, and an RVT swap for the hold item
+  alone. The bench,
   coverage, mutants, gate-level bench and RTL match were not run on revision
   B's final database.
 - Release 1.0 waits for SIGNOFF PASS on revision B.
