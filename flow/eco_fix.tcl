@@ -26,9 +26,10 @@ set fix_slew_buffer BUFx4_ASAP7_75t_L
 # and reaches untouched pins whose access it cannot rebuild: the router stopped with DRT-1231 (no
 # access point) in iteration 0 of the first two runs and at the start of iteration 2 of the third.
 # The fourth run set this to 2 to stop after iterations 0 and 1, but the router began iteration 2
-# all the same and stopped there with DRT-1231 on two pins (runs/revb-fix.rst). The stage has not
-# yet completed on revision B.
-set fix_route_iterations 2
+# all the same and stopped there with DRT-1231 on two pins (runs/revb-fix.rst), so the router
+# counts iterations from 0 to this number. The fifth run sets 1, for iterations 0 and 1, which
+# completed in runs 3 and 4; its route is judged by the sign-off command's routing check.
+set fix_route_iterations 1
 set fix_clock_buffer BUFx12_ASAP7_75t_L
 
 read_db $build/5_eco_vt.odb

@@ -45,7 +45,7 @@ Edits on revision B
 Router
 ------
 
-The stage took four runs, none of which completed. In the first, a unit slip set no endpoint
+The stage took five runs; the first four did not complete. In the first, a unit slip set no endpoint
 aside (the timer gives slack in ps and the search was given seconds), and the hold repair added
 17 buffers. Runs 2 to 4 made the edits above.
 
@@ -65,7 +65,9 @@ Run    Wires destroyed                            End
                                                   ``gen_lane[2].u_lane.gen_result[1].leaf_a_q[1]$_DFF_P_/D``
 =====  =========================================  ==============================================
 
-Each run held about 34 GB on eight threads; runs 3 and 4 each took 65 minutes to the failure.
+Each run held about 34 GB on eight threads; runs 3 and 4 each took 65 minutes to the failure, so
+the router counts iterations from 0 to the number given. Run 5 (flow/eco_fix.tcl as committed with this record, with
+``-droute_end_iter 1``) ran iterations 0 and 1 as in runs 3 and 4 and completed; see below.
 ``rec_data[15]`` stands at (82.6, 45.1) um, far from every edit, so the failing pins are not
 beside an edited cell. A pin-access run of its own on the unedited database gave every core pin
 the same preferred access point as the database already held (305,536 pins, none different).
@@ -77,17 +79,37 @@ ended with 0 and the sign-off command's routing check counted one marker in all.
 rips up nets beside these markers all over the die and reaches untouched pins whose access it
 cannot rebuild.
 
+Run 5
+-----
+
+With the route stopped after iteration 1 (1,385 router markers over the die, not judged), the
+stage wrote build/revb/5_eco_fix.odb, extracted it, and read:
+
+::
+
+   after SS setup_ps 5.5 hold_ps 1.3 TT setup_ps 227.3 hold_ps 10.2 FF setup_ps 287.9 hold_ps 5.7
+   after the route: 0 hold endpoints below 0 ps, 0 pins over their slew limit, 0 clock leaf nets over 60.0 ps at TT
+
+So on the flow's own extraction the three timing items are mended, and hold at SS went from
+-1.6 to +1.3 ps with setup unchanged (+5.5 ps). The router's rule check, run again around the
+74 routed nets, names 22 markers on them, among them a Short between ``scan_enable_9_0_out`` and
+``exp_rdata[81]``, end-of-line and spacing markers on ``net6014``, ``net6016`` and ``net5789``,
+and a cut-spacing marker on the new clock leaf ``clknet_3_7_0_clk_fabric_regs``. Two router
+iterations do not finish these nets, and the short alone would fail the sign-off command's
+routing check. Neither fill, GDS nor the sign-off command was run on this database.
+
 Result
 ------
 
-The stage has not completed on revision B, so it is kept out of the chain to the final database
+The stage has not given a database that the sign-off command has judged, so it is kept out of
+the chain to the final database
 (the Makefile's ``FINAL_INPUT`` stays the threshold-swapped database, and ``make final
 VARIANT=revb`` still rebuilds the final database of run ``revb-eco``). The four items of run
 ``revb-eco`` stay open in signoff/pending. What was not tried, for want of time in this session:
 
 - the same edits with every wire destroyed and routed again, as the ECO round does (about two
   hours of routing, after which hold moved by up to 12 ps in run ``revb-eco``);
-- a route that stops after iteration 0 (``-droute_end_iter 1``), judged by the sign-off command's
-  routing check rather than by the router's count;
+- more router iterations with the nets that DRT-1231 names also routed again, or the markers of
+  run 5 on the routed nets taken up by a second local pass;
 - for the hold item alone, a threshold swap of ``_101434_`` and ``_101435_`` to RVT, which needs
   the RVT AO and SIMPLE libraries in the flow's and the sign-off command's views.

@@ -29,9 +29,12 @@ hold miss at SS (-1.62 ps, an SRAM read into lane 0), one slew miss at SS
 M3 spacing marker, so revision B, and with it the design as a whole and
 release 1.0, is not signed off. A last-repairs stage that mends these four
 items with local edits (`make eco-fix`, run `revb-fix`, runs/revb-fix.rst)
-finds exactly them, but its partial route stopped in each of four runs with
-the router's DRT-1231 on pins it had not touched, so it is not yet in the
-chain to the final database.
+finds exactly them, but its partial route stopped in four runs with the
+router's DRT-1231 on pins it had not touched; a fifth run, stopped after two
+router iterations, reads no hold, slew or clock-pin slew miss on its own
+extraction (hold at SS +1.3 ps) but leaves a short and 21 other router
+markers on the nets it routed, and the sign-off command has not judged it.
+So the stage is not yet in the chain to the final database.
 What is open stands in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
@@ -259,14 +262,15 @@ Open (each item stands in signoff/pending):
   All four need new cells or wires. The last-repairs stage (run `revb-fix`,
   runs/revb-fix.rst) read the same four items on the ECO round's extraction
   and placed a clock buffer, a slew buffer and one hold buffer, but in each of
-  its four runs the partial route stopped with DRT-1231 (no access point) on
-  pins of cells it had not touched: the router's rule check marks about 1,400
+  four runs the partial route stopped with DRT-1231 (no access point) on
+  pins of cells it had not touched, and a fifth, stopped after two router
+  iterations, clears the three timing items on its own extraction but leaves
+  a short and 21 other markers on the nets it routed: the router's rule check marks about 1,400
   M1 and M2 spacing markers on the routed database as read back from disk,
   and ripping up nets beside them all over the die reaches pins whose access
   it cannot rebuild. Not tried yet: the same edits with every wire routed
-  again (about two hours), a route that stops after iteration 0 and is judged
-  by the sign-off command's routing check, and an RVT swap for the hold item
-  alone. The bench,
+  again (about two hours), more router iterations with the pins that DRT-1231
+  names freed, and an RVT swap for the hold item alone. The bench,
   coverage, mutants, gate-level bench and RTL match were not run on revision
   B's final database.
 - Release 1.0 waits for SIGNOFF PASS on revision B.
