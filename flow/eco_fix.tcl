@@ -19,17 +19,13 @@ set fix_hold_margin 8.0                  ;# ps, reached at every corner by the h
 set fix_setup_margin 3.0                 ;# ps, kept by the hold repair
 set clock_pin_slew_limit 60.0            ;# ps at TT, the specification's limit at a register clock pin
 set fix_slew_buffer BUFx4_ASAP7_75t_L
-# Router iterations. Read back from disk, the routed database shows the router's rule check about
-# 1,400 M1 and M2 spacing markers spread over the whole die (iteration 1 of this stage's third run
-# ended at 1,385: 437 on M1, 932 on M2), which the ECO round's route did not report and the sign-off
-# command's routing check does not count. Each iteration rips up nets beside them all over the die,
-# and reaches untouched pins whose access it cannot rebuild: the router stopped with DRT-1231 (no
-# access point) in iteration 0 of the first two runs and at the start of iteration 2 of the third.
-# The fourth run set this to 2 to stop after iterations 0 and 1, but the router began iteration 2
-# all the same and stopped there with DRT-1231 on two pins (runs/revb-fix.rst), so the router
-# counts iterations from 0 to this number. The fifth run sets 1, for iterations 0 and 1, which
-# completed in runs 3 and 4; its route is judged by the sign-off command's routing check.
-set fix_route_iterations 1
+# Router iterations, counted from 0 to this number, as many as the main route allows. Runs 1 to 5
+# of this stage had the clock tree's non-default rule on every net while routing: the router's
+# rule check then marked about 1,400 spacing markers over the whole die on wires that did not
+# change, its iterations ripped up nets beside them, and it stopped with DRT-1231 (no access point)
+# on untouched pins; run 5 stopped after iteration 1 and left 22 markers on its own nets. The rule
+# is now set aside on the nets that keep their wires while the router runs (see ROUTE).
+set fix_route_iterations $route_iterations
 set fix_clock_buffer BUFx12_ASAP7_75t_L
 
 read_db $build/5_eco_vt.odb
@@ -474,9 +470,32 @@ if {[info exists ::env(ECO_FIX_STOP)] && $::env(ECO_FIX_STOP) eq "1"} {
 
 # ROUTE
 global_route -end_incremental -congestion_report_file $reports/eco_fix_congestion.rpt
+# The clock tree's non-default rule (twice the spacing on M2 to M5) stays on the nets that are
+# routed again, but is taken off the nets that keep their wires while the router runs and put
+# back before the database is written. Read back from disk, those nets' kept wires and pin stubs
+# show the router's rule check spacing markers against that rule (1,369 of the 1,385 markers
+# after iteration 1 of run 3 named a clock net, and 476 of the 508 nets with the rule were named),
+# and each iteration ripped up nets beside them all over the die. Their wires do not change.
+set ndr_kept [dict create]
+set redo_names [dict create]
+foreach name $redo {
+  dict set redo_names $name 1
+}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $redo_names [$net getName]]} {
+    dict set ndr_kept [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts $fix_report "clock non-default rule set aside during the route on [dict size $ndr_kept] nets that keep their wires"
+flush $fix_report
 detailed_route -output_drc $reports/eco_fix_drc.rpt -droute_end_iter $fix_route_iterations -verbose 1
+dict for {name rule} $ndr_kept {
+  [$block findNet $name] setNonDefaultRule $rule
+}
 set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_fix_drc.rpt]]]
-puts $fix_report "router markers after $fix_route_iterations iterations (not judged, see above): $violations"
+puts $fix_report "router markers after iterations 0 to $fix_route_iterations: $violations"
 
 # MARKERS NEAR THE ROUTED NETS
 # The router's own rule check, run again over each routed net's extent and 2 um around it, lists
