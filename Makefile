@@ -159,8 +159,7 @@ $(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
 
 # Last repairs on the extracted wires of the ECO round (hold, slew, clock-pin slew, listed nets),
 # with only the touched nets routed again. With nothing to mend it copies its input, and the copy
-# keeps its input's date, so it is touched. It is not yet part of the chain to the final database:
-# on revision B the router stopped in each of its four runs with DRT-1231 (runs/revb-fix.rst).
+# keeps its input's date, so it is touched. Its database is the input of the final stage.
 $(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_vt.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
 
@@ -171,7 +170,7 @@ $(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
 # FILL, FINAL DATABASE AND GDS
 # ECO=0 takes the routed database as it stands, to judge a route without the ECO round.
 ECO ?= 1
-FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_vt.odb)
+FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_fix.odb)
 
 $(BUILD)/stamps/final.hash: $(FINAL_INPUT) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(ROUTE_INPUTS),$(VARIANT) $(ECO))

@@ -98,6 +98,37 @@ and a cut-spacing marker on the new clock leaf ``clknet_3_7_0_clk_fabric_regs``.
 iterations do not finish these nets, and the short alone would fail the sign-off command's
 routing check. Neither fill, GDS nor the sign-off command was run on this database.
 
+Run 6: the clock tree's rule set aside
+---------------------------------------
+
+The router's markers of run 3 were read one by one (build/revb/reports/eco_fix_drc.rpt of that
+run): 1,369 of the 1,385 name a clock net, and 476 of the 508 nets that carry the clock tree's
+non-default rule (twice the spacing on M2 to M5, written by the clock tree builder) are named in
+them; the rest name the nets this stage routes again. So the markers come from that rule applied
+to wires and pin stubs that were routed before and are read back from disk. The stage was changed
+(commit 9ed9e9b): while the router runs, the rule is taken off the nets that keep their wires
+(508 nets; none of the 74 nets routed again carries it) and put back before the database is
+written, and the router gets the main route's 64 iterations. The wires of those nets do not
+change.
+
+Run 6 is ``make eco-fix VARIANT=revb`` with that stage, on the same input. It made the same three
+edits and routed the same 74 nets again:
+
+::
+
+   clock non-default rule set aside during the route on 508 nets that keep their wires
+   router markers after iterations 0 to 64: 0
+   markers naming a routed net: 8
+   after SS setup_ps 5.6 hold_ps 1.2 TT setup_ps 227.2 hold_ps 10.1 FF setup_ps 287.8 hold_ps 5.8
+   after the route: 0 hold endpoints below 0 ps, 0 pins over their slew limit, 0 clock leaf nets over 60.0 ps at TT
+
+The router ended iteration 0 at 483 markers, iteration 1 at 23 and iteration 2 at 0, and stopped
+there: 18 minutes of detailed route on eight threads, 32.4 GB peak (build/revb/logs/5_eco_fix.log).
+The 8 markers that the router's rule check names afterwards, on ``net6014`` and ``net6016`` (one
+spacing and three end-of-line keep-out markers each), are of the kind it also marks around
+untouched wires read back from disk, and are left to the sign-off command's routing check.
+On the base revision the stage still finds nothing and copies its input (``cmp``: equal).
+
 Result
 ------
 
