@@ -14,3 +14,18 @@ fmm_engine-base,setup_slack_ns,0.003391
 fmm_engine-base,synth_cells,81616
 fmm_engine-base,timed_endpoints,50664
 fmm_engine-base,wire_length_um,626513
+fmm_engine-revb,bench_m2p_lane_cycles,90
+fmm_engine-revb,bench_p2m_lane_cycles,90
+fmm_engine-revb,cell_area_um2,12362.7
+fmm_engine-revb,core_area_um2,31930.3
+fmm_engine-revb,die_area_um2,33604.4
+fmm_engine-revb,excepted_endpoints,776
+fmm_engine-revb,exceptions,14
+fmm_engine-revb,hold_slack_ns,0.00121
+fmm_engine-revb,max_delays_ns,1.25
+fmm_engine-revb,period_ns,1.25
+fmm_engine-revb,power_mw,87.0274
+fmm_engine-revb,setup_slack_ns,0.005607
+fmm_engine-revb,synth_cells,81616
+fmm_engine-revb,timed_endpoints,50664
+fmm_engine-revb,wire_length_um,631076
