@@ -45,7 +45,7 @@ Edits on revision B
 Router
 ------
 
-The stage took five runs; the first four did not complete. In the first, a unit slip set no endpoint
+The stage took six runs; the first four did not complete, the fifth left router markers, and the sixth closed the items. In the first, a unit slip set no endpoint
 aside (the timer gives slack in ps and the search was given seconds), and the hold repair added
 17 buffers. Runs 2 to 4 made the edits above.
 
@@ -66,7 +66,7 @@ Run    Wires destroyed                            End
 =====  =========================================  ==============================================
 
 Each run held about 34 GB on eight threads; runs 3 and 4 each took 65 minutes to the failure, so
-the router counts iterations from 0 to the number given. Run 5 (flow/eco_fix.tcl as committed with this record, with
+the router counts iterations from 0 to the number given. Run 5 (flow/eco_fix.tcl of commit 65ad9d8, with
 ``-droute_end_iter 1``) ran iterations 0 and 1 as in runs 3 and 4 and completed; see below.
 ``rec_data[15]`` stands at (82.6, 45.1) um, far from every edit, so the failing pins are not
 beside an edited cell. A pin-access run of its own on the unedited database gave every core pin
@@ -132,15 +132,13 @@ On the base revision the stage still finds nothing and copies its input (``cmp``
 Result
 ------
 
-The stage has not given a database that the sign-off command has judged, so it is kept out of
-the chain to the final database
-(the Makefile's ``FINAL_INPUT`` stays the threshold-swapped database, and ``make final
-VARIANT=revb`` still rebuilds the final database of run ``revb-eco``). The four items of run
-``revb-eco`` stay open in signoff/pending. What was not tried, for want of time in this session:
+Run 6's database is the input of the final stage (the Makefile's ``FINAL_INPUT``, commit
+a59ccdb). ``make final VARIANT=revb`` wrote revision B's final database from it, and the sign-off
+command's whole run on that database ends in SIGNOFF PASS (run ``revb-signoff``,
+runs/revb-signoff.rst), with hold at SS +1.21 ps and setup +5.607 ps. On the base revision the
+stage copies its input, and ``make final VARIANT=base`` with the new input wrote the same
+6_final.odb, .def and .v as before (equal checksums), so the base keeps the database it was
+signed off on.
 
-- the same edits with every wire destroyed and routed again, as the ECO round does (about two
-  hours of routing, after which hold moved by up to 12 ps in run ``revb-eco``);
-- more router iterations with the nets that DRT-1231 names also routed again, or the markers of
-  run 5 on the routed nets taken up by a second local pass;
-- for the hold item alone, a threshold swap of ``_101434_`` and ``_101435_`` to RVT, which needs
-  the RVT AO and SIMPLE libraries in the flow's and the sign-off command's views.
+Not tried, since run 6 closed the items: the same edits with every wire routed again, and a
+threshold swap to RVT for the hold item alone.

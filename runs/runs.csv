@@ -33,4 +33,5 @@ eco-estimate,base,3,final,81616,94135,50.00,6.0,0.0,-0.081,0,0,,20.16,base-eco-e
 eco-cross,base,3,final,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-eco-cross.rst
 base-release,base,3,release,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-release.rst
 revb-eco,revb,3,final,81616,93736,54.99,5.6,0.0,-1.6,0,1 (routing check),12362,19.86,revb-eco.rst
-revb-fix,revb,3,eco-fix,81616,not written,54.99,5.5,0.0,1.3,,run 5: short and 21 router markers on routed nets (runs 1 to 4: DRT-1231),not written,not written,revb-fix.rst
+revb-fix,revb,3,eco-fix,81616,93739,54.99,5.6,0.0,1.2,,0 (router; run 6; runs 1 to 4 DRT-1231; run 5 22 router markers),12363,19.86,revb-fix.rst
+revb-signoff,revb,3,final,81616,93739,54.99,5.6,0.0,1.2,0,0,12363,19.86,revb-signoff.rst

@@ -7,35 +7,36 @@ particle records into the multipole expansions of their leaves (degree 8,
 particles and streams out partial potentials. Each lane finishes one
 particle-leaf interaction per 90 core cycles. The block is implemented in
 ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
-outlines: the base revision and revision B (a shorter north edge).
+outlines from one frozen netlist: the base revision and revision B (a north
+edge 7.92 um lower, at 55% starting utilization).
 
-![Routed base revision, cells and SRAMs of the final database of run eco-cross](runs/base_routed.png)
+<img src="runs/base_routed.png" width="420" alt="Base revision, final database of run eco-cross"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-signoff">
 
-The base revision is **signed off**: its whole sign-off run (run
-`eco-cross`, runs/base-eco-cross.rst: `make final` at commit 1d934a7 from the
-routed database of run `closure-rebuild`, then the sign-off run recorded in
-commit 25e8b17) ends in SIGNOFF PASS, 28 checks passed. Hold is +7.645 ps at FF and setup
-+3.391 ps at SS; slew and capacitance, clock-pin slew, port skew, DRC, LVS,
-equivalence, IR drop, the bench, mutants and the gate-level bench pass. A
-release run on the same database (run `base-release`, runs/base-release.rst)
-also ends in SIGNOFF PASS, with the bench alone meeting the release bars for
-mutants.
-Skew within a lane, an own check from the plan, is open: 52.4 / 27.1 / 32.6
-ps at SS against 30 (lane 1 passes at every corner). Revision B has been
-routed and taken through its ECO round (run `revb-eco`, runs/revb-eco.rst),
-but the layout checks of the sign-off command on its final database show one
-hold miss at SS (-1.62 ps, an SRAM read into lane 0), one slew miss at SS
-(0.3519 ns against 0.32), clock-pin slew over 60 ps on 7 pins at TT and one
-M3 spacing marker, so revision B, and with it the design as a whole and
-release 1.0, is not signed off. A last-repairs stage that mends these four
-items with local edits (`make eco-fix`, run `revb-fix`, runs/revb-fix.rst)
-finds exactly them, but its partial route stopped in four runs with the
-router's DRT-1231 on pins it had not touched; a fifth run, stopped after two
-router iterations, reads no hold, slew or clock-pin slew miss on its own
-extraction (hold at SS +1.3 ps) but leaves a short and 21 other router
-markers on the nets it routed, and the sign-off command has not judged it.
-So the stage is not yet in the chain to the final database.
-What is open stands in signoff/pending and below.
+Base revision (left, run `eco-cross`) and revision B (right, run
+`revb-signoff`): cells and SRAMs of each final database.
+
+Both revisions are **signed off**: the whole sign-off run on each final
+database ends in SIGNOFF PASS.
+
+- Base revision: run `eco-cross` (runs/base-eco-cross.rst: `make final` at
+  commit 1d934a7, sign-off run recorded in commit 25e8b17), 28 checks passed;
+  setup +3.391 ps at SS, hold +7.645 ps at FF. Release run `base-release`
+  (runs/base-release.rst) on the same database: SIGNOFF PASS, 29 passed.
+- Revision B: run `revb-signoff` (runs/revb-signoff.rst: `make signoff
+  VARIANT=revb` at commit a59ccdb, sign-off run recorded in commit a9f0aab),
+  29 checks passed; setup +5.607 ps at SS, hold +1.210 ps at SS. Its final
+  database comes from the last-repairs stage (run `revb-fix`, run 6,
+  runs/revb-fix.rst), which mended the hold, slew, clock-pin slew and
+  spacing items that the ECO round of run `revb-eco` had left.
+
+Release 1.0 is not tagged yet: it needs a release run (`make release`) on
+both revisions. The base revision's release run `base-release` passed on its
+database; revision B's release run has not been made yet.
+
+Open: skew within a lane, an own check of the plan (30 ps), misses on lanes 0
+and 2 of the base and on every lane at SS in revision B (signoff/pending and
+Status below). It is not a sign-off item. A clean-checkout `make signoff` of
+both revisions has not been timed as one run (see Running it).
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
 changed since). From here an RTL change needs a reason from a report, a
@@ -43,54 +44,55 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The figures below come from run `eco-cross` (runs/runs.csv,
+Base figures come from run `eco-cross` (runs/runs.csv,
 runs/base-eco-cross.rst) unless the row names another: `make route
 VARIANT=base` from an empty build folder at commit ebf73dd (run
-`closure-rebuild`, the same figures as run `closure-pass` to detailed route),
-then `make final VARIANT=base` at commit 1d934a7 (ECO round with estimated
-wires on its edited clock nets and a 20 ps hold margin across leaf clock
-nets, threshold-swap stage, fill and GDS), then `signoff run
-signoff/fmm_engine.toml --record` on the final database (runs/signoff.csv
-holds its figures; commit 25e8b17 records it), `make own-checks`, `make
-scan-sim`, `make four-state` and `make views`. Runs `eco-estimate`,
-`eco-rvt`, `eco-long`, `eco-route` and `eco-split` are earlier ECO rounds
-(runs/base-eco-estimate.rst, runs/base-eco-rvt.rst, runs/base-eco-long.rst,
-runs/base-eco-route.rst, runs/base-eco-split.rst).
-Run `closure-pass` (runs/base-closure.rst) is `make route VARIANT=base` with
-the flow of commit 86ecf55 from an empty build folder. Run `function` is
-`signoff run --only lock,design,bench,coverage,mutants` at commit 86ecf55.
+`closure-rebuild`), then `make final VARIANT=base` at commit 1d934a7 (ECO
+round, threshold-swap stage, fill and GDS), then `signoff run
+signoff/fmm_engine.toml --record` on the final database (commit 25e8b17
+records it), `make own-checks`, `make scan-sim`, `make four-state` and `make
+views`. The last-repairs stage, added later, finds nothing on the base and
+copies its database, and `make final VARIANT=base` with it wrote the same
+final database (equal checksums).
+Revision B figures come from run `revb-signoff` (runs/revb-signoff.rst):
+`make signoff VARIANT=revb` at commit a59ccdb on the final database built
+from the base netlist through route (run `revb-route`), ECO round (run
+`revb-eco`) and last repairs (run `revb-fix`, run 6); commit a9f0aab records
+its figures. Run `function` is `signoff run --only
+lock,design,bench,coverage,mutants` at commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.391 ps after the threshold swaps (-86.2 ps on 55 endpoints before the ECO round), passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | +7.645 ps FF, +15.605 ps TT, +27.052 ps SS, passes (run `eco-estimate`: -0.081 ps FF on one scan hop) | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 47.1 ps worst, passes after the ECO stage split five leaf nets | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open, lane 1 passes (run `eco-estimate`: 52.5 / 29.3 / 31.5 at SS) | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 72.0 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 406.3 ps mean at SS (349.5 to 452.4), 295.3 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.3399% VDD, 1.2807% VSS on the 5.4 um mesh (first pass 1.98% on 10.8 um) | signoff `ir` |
-| Power | reported | 86.76 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 27 min, 38.6 GB peak, 626,512 um) | 5_eco log |
-| DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | signoff |
-| Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | signoff `equiv`, `gatesim` |
-| Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | bench `workload` (run `function`) |
-| Lanes | 3 to 5 | 3 | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 95,302 in the final database (taps, fill and SRAMs aside) | place_cells report, own `check_vt.tcl` |
-| SRAMs | 14 at three lanes | 14 | netlist |
-| Starting utilization | 50% base, 55% revision B | 50.00%, 54.99% | own `check_floorplan.tcl` |
-| Outline | die at most 35,704 um2 (base) | 35,703.9 um2 | floorplan log |
-| SLVT share | at most 28% of instances | 19.91% in the final database, none in the clock tree or the flip-flops; no RVT cell needed | own `check_vt.tcl` |
-| Coverage | 90% of lines and branches | 99.822%, 99.749% | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the three runs added for the last survivors; the bench alone 27 of 30 and 18 of 20, which binds at a release | signoff `mutants` |
-| Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | own `scan_shift.sh` |
-| Four-state, control outputs | none unknown after reset | 9 outputs pass | own `four_state.sh` |
-| Revision B | every target above | run `revb-eco`, layout checks of the sign-off command only: open are hold -1.62 ps at SS on one endpoint, slew 0.3519 ns at SS on one pin, clock-pin slew 62.3 ps at TT on 7 pins and one M3 spacing marker; setup at SS passes (+5.602 ps); IR drop 1.124% VDD and 1.3404% VSS; grid, DRC, LVS, frozen pins and equivalence pass; lane skew 112.7 / 35.7 / 31.4 ps at SS; pin check, floorplan check and Vt mix pass | signoff `--only`, own checks, runs/revb-eco.rst |
+| Target | Required | Base (run `eco-cross`) | Revision B (run `revb-signoff`) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.391 ps, passes | +5.607 ps, passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | +7.645 FF, +15.605 TT, +27.052 SS ps, passes | +5.766 FF, +10.137 TT, +1.210 SS ps, passes | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | setup +498.0 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3066 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 47.1 ps worst, passes | 51.2 ps worst, passes | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), passes | 55.0 ps clk_core, 16.8 ps clk_fabric at SS, passes | signoff `clocks` |
+| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open | 112.8 / 35.8 / 31.4 ps SS, 81.9 / 26.6 / 23.3 TT, 65.8 / 22.9 / 19.0 FF; open | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 72.0 ps least (front end), passes | 68.5 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 406.3 ps mean at SS (349.5 to 452.4), 295.3 at TT | 426.2 ps mean at SS (361.7 to 519.3), 307.7 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.3399% VDD, 1.2807% VSS on the 5.4 um mesh | 1.124% VDD, 1.3406% VSS | signoff `ir` |
+| Power | reported | 86.76 mW at TT | 87.03 mW at TT | signoff `power` |
+| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 27 min, 38.6 GB peak, 626,512 um) | 0 in the ECO round, and 0 after 3 iterations of the last-repairs stage (18 min, 32.4 GB peak, 631,076 um) | 5_eco and 5_eco_fix logs |
+| DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | the same | signoff |
+| Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
+| Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
+| Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
+| Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 95,302 in the final database (taps, fill and SRAMs aside) | 93,739 in the final database | place_cells report, own `check_vt.tcl` |
+| SRAMs | 14 at three lanes | 14 | 14 | netlist |
+| Starting utilization | 50% base, 55% revision B | 50.00% | 54.99% | own `check_floorplan.tcl` |
+| Outline | die at most 35,704 um2 (base); revision B goal 33,604.5 um2 | 35,703.9 um2 | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
+| SLVT share | at most 28% of instances | 19.91%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
+| Coverage | 90% of lines and branches | 99.822%, 99.749% | 99.822%, 99.749% | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; the bench alone 27 of 30 and 18 of 20, which binds at a release | the same | signoff `mutants` |
+| Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | the same, pass | own `scan_shift.sh` |
+| Four-state, control outputs | none unknown after reset | 9 outputs pass | 9 outputs pass | own `four_state.sh` |
+
 
 ## Size and LANES
 
@@ -122,22 +124,35 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   again), the threshold-swap stage for the setup and hold misses
   that the new route leaves (`make eco-vt`, no cell moves and no wire
   changes; hold paths go from SLVT to LVT and then, for buffers and
-  inverters only, to RVT), fill and GDS. Stages are redone when the content of their inputs
-  changes. Revision B starts from the base netlist. Each detailed route takes
-  one and a half to two and a half hours on eight threads and 30 to 39 GB.
-- Last repairs (not in the chain to the final database yet):
-  `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the threshold-swapped
-  database. It finds hold below 0 ps, slew over the limit and register
-  clock-pin slew over 60 ps at TT on the ECO round's extraction, mends them
-  with local cells, and routes again only the touched nets, the nets of
-  cells beside new cells and the nets listed in flow/eco_fix_reroute.txt.
-  With nothing found it copies its input unchanged (the base revision).
+  inverters only, to RVT), the last-repairs stage (`make eco-fix`, below),
+  fill and GDS. Stages are redone when the content of their inputs
+  changes. Revision B starts from the base netlist. Each full detailed route
+  takes one and a half to two and a half hours on eight threads and 30 to
+  39 GB.
+- Last repairs: `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the
+  threshold-swapped database. It finds hold below 0 ps, slew over the limit
+  and register clock-pin slew over 60 ps at TT on the ECO round's
+  extraction, mends them with local cells, and routes again only the touched
+  nets, the nets of cells beside new cells and the nets listed in
+  flow/eco_fix_reroute.txt. While the router runs, the clock tree's
+  non-default rule is set aside on the nets that keep their wires (their
+  wires read back from disk otherwise show the router about 1,400 spacing
+  markers against that rule, runs/revb-fix.rst) and put back before the
+  database is written. With nothing found it copies its input unchanged
+  (the base revision). Its database is the final stage's input.
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
   scan shift simulation (`make scan-sim`), the four-state simulation
-  (`make four-state`) and the hand-off views. It takes about three hours and
-  stays out of CI.
+  (`make four-state`) and the hand-off views, and stays out of CI. It has
+  not been timed as one command from a clean checkout. The stage times of
+  the runs behind the two final databases add up to about six to seven
+  hours a revision on eight threads (synthesis to global route about 45
+  minutes, detailed route about two hours, ECO round about two and a half,
+  last repairs up to 40 minutes, then the sign-off part). The sign-off part
+  alone, with the final database up to date, took 49.5 minutes for revision
+  B (run `revb-signoff`). The target exits with an error while skew within a
+  lane is open, after every step has run.
 - Release: `make release VARIANT=base` (or `revb`) runs the sign-off command
   with the release bars, under which the bench alone must meet the mutant
   bars and any open item of the command fails.
@@ -222,16 +237,25 @@ Closed:
 - Revision B: its own sign-off configuration (accepted by `lock` and
   `design` in CI), `[frozen]` table, outline goal, feed points and pin check;
   detailed route and ECO round with 0 routing violations (run `revb-eco`),
-  final database and GDS. On that database the pin check passes (west, east
-  and south pins unmoved, north pins 7.920 um lower in the base's order and
-  x), and the sign-off command's layout checks pass except four items (see
-  Open).
+  which left four items (hold -1.62 ps at SS on an SRAM read, slew 0.3519 ns
+  at SS, clock-pin slew 62.3 ps at TT on 7 pins, one M3 spacing marker).
+  The last-repairs stage (run `revb-fix`, runs/revb-fix.rst) mends them with
+  a clock buffer halfway along the long leaf, a BUFx4 on the slow wire and
+  one hold buffer, and routes 74 nets again. Its first five runs stopped
+  with DRT-1231 or left router markers, since the router read the clock
+  tree's non-default rule against wires read back from disk; with that rule
+  set aside on the nets that keep their wires, run 6 routed with 0 router
+  markers in three iterations. SIGNOFF PASS on the final database built from
+  it (run `revb-signoff`, runs/revb-signoff.rst), 29 checks passed, with the
+  pin check passing (west, east and south pins unmoved, north pins 7.920 um
+  lower in the base's order and x).
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. `make views VARIANT=base` wrote every view from the final database
   of run `eco-cross` (SPEF at three corners, SDC of both modes, Liberty at
   SS, TT and FF, each corner in a session of its own). `make views
-  VARIANT=revb` wrote every view from the final database of run `revb-eco`.
-  Views are not committed.
+  VARIANT=revb` wrote every view from the final database of run
+  `revb-signoff`, as the last step of its `make signoff`. Views are not
+  committed.
 
 Open (each item stands in signoff/pending):
 
@@ -248,29 +272,9 @@ Open (each item stands in signoff/pending):
   repair on extracted wires (runs/base-skew-eco.rst, runs/base-eco-route.rst)
   and its second pass on estimated wires (runs/base-eco-estimate.rst); lane 0
   at SS went from 69.9 ps (run `first-route`) to 52.4 ps. Revision B (run
-  `revb-eco`) reads 112.7 / 35.7 / 31.4 ps at SS, with lane 0's registers
-  around the corner where the second particle buffer meets lane 0's bank.
-- Revision B, run `revb-eco` (signoff/pending): hold at SS -1.62 ps on
-  lane 0's SRAM read `rd_out[20]` into `exp_rdata[20]`, whose clock branch
-  carries four skew-repair delay stages. The ECO stage's cross-leaf hold pass
-  looks for a `CLK` pin at the launch, so it took this SRAM launch (pin `clk`)
-  as one within a leaf and repaired it to 10 ps only; it lost 11.8 ps once
-  routed. Slew at SS is 0.3519 ns against 0.32 on the wire from
-  `gen_lane[2].u_lane.exp_rdata[51]` to `_143192_`. Clock-pin slew at TT
-  is 62.3 ps on 7 pins of the `u_regs.phase_address` leaf, and the routing
-  check finds one corner-spacing marker on M3 that the router did not count.
-  All four need new cells or wires. The last-repairs stage (run `revb-fix`,
-  runs/revb-fix.rst) read the same four items on the ECO round's extraction
-  and placed a clock buffer, a slew buffer and one hold buffer, but in each of
-  four runs the partial route stopped with DRT-1231 (no access point) on
-  pins of cells it had not touched, and a fifth, stopped after two router
-  iterations, clears the three timing items on its own extraction but leaves
-  a short and 21 other markers on the nets it routed: the router's rule check marks about 1,400
-  M1 and M2 spacing markers on the routed database as read back from disk,
-  and ripping up nets beside them all over the die reaches pins whose access
-  it cannot rebuild. Not tried yet: the same edits with every wire routed
-  again (about two hours), more router iterations with the pins that DRT-1231
-  names freed, and an RVT swap for the hold item alone. The bench,
-  coverage, mutants, gate-level bench and RTL match were not run on revision
-  B's final database.
-- Release 1.0 waits for SIGNOFF PASS on revision B.
+  `revb-signoff`) reads 112.8 / 35.8 / 31.4 ps at SS, 81.9 / 26.6 / 23.3 at
+  TT and 65.8 / 22.9 / 19.0 at FF, with lane 0's registers around the corner
+  where the second particle buffer meets lane 0's bank; no attempt of its
+  own was made on revision B.
+- A clean-checkout run of `make signoff` for both revisions has not been
+  timed as one command (see Running it).
