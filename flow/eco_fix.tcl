@@ -474,7 +474,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_fix_congestio
 # routed again, but is taken off the nets that keep their wires while the router runs and put
 # back before the database is written. Read back from disk, those nets' kept wires and pin stubs
 # show the router's rule check spacing markers against that rule (1,369 of the 1,385 markers
-# after iteration 1 of run 3 named a clock net, and 476 of the 508 nets with the rule were named),
+# after iteration 1 of run 5 named a clock net, and 476 of the 508 nets with the rule were named),
 # and each iteration ripped up nets beside them all over the die. Their wires do not change.
 set ndr_kept [dict create]
 set redo_names [dict create]

@@ -101,7 +101,7 @@ routing check. Neither fill, GDS nor the sign-off command was run on this databa
 Run 6: the clock tree's rule set aside
 ---------------------------------------
 
-The router's markers of run 3 were read one by one (build/revb/reports/eco_fix_drc.rpt of that
+The router's markers of run 5 were read one by one (build/revb/reports/eco_fix_drc.rpt of that
 run): 1,369 of the 1,385 name a clock net, and 476 of the 508 nets that carry the clock tree's
 non-default rule (twice the spacing on M2 to M5, written by the clock tree builder) are named in
 them; the rest name the nets this stage routes again. So the markers come from that rule applied
@@ -142,3 +142,7 @@ signed off on.
 
 Not tried, since run 6 closed the items: the same edits with every wire routed again, and a
 threshold swap to RVT for the hold item alone.
+
+After run 6, flow/eco_fix.tcl changed in one comment only (it named run 3 where the marker count
+it quotes was read from run 5's report). Stamps hash the content of a stage's inputs, so the next
+``make final`` runs the stage again, from the same input at the same thread count.

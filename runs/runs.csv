@@ -35,3 +35,5 @@ base-release,base,3,release,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,base-r
 revb-eco,revb,3,final,81616,93736,54.99,5.6,0.0,-1.6,0,1 (routing check),12362,19.86,revb-eco.rst
 revb-fix,revb,3,eco-fix,81616,93739,54.99,5.6,0.0,1.2,,0 (router; run 6; runs 1 to 4 DRT-1231; run 5 22 router markers),12363,19.86,revb-fix.rst
 revb-signoff,revb,3,final,81616,93739,54.99,5.6,0.0,1.2,0,0,12363,19.86,revb-signoff.rst
+base-release-2,base,3,release,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,release-1.0.rst
+revb-release,revb,3,release,81616,93739,54.99,5.6,0.0,1.2,0,0,12363,19.86,release-1.0.rst

@@ -29,9 +29,11 @@ database ends in SIGNOFF PASS.
   runs/revb-fix.rst), which mended the hold, slew, clock-pin slew and
   spacing items that the ECO round of run `revb-eco` had left.
 
-Release 1.0 is not tagged yet: it needs a release run (`make release`) on
-both revisions. The base revision's release run `base-release` passed on its
-database; revision B's release run has not been made yet.
+Release 1.0 (tag `release-1.0`): the release runs of the sign-off command
+on both final databases end in SIGNOFF PASS (runs/release-1.0.rst): run
+`base-release-2` (29 passed) and run `revb-release` (30 passed), under which
+the bench alone catches 27 of 30 and 18 of 20 mutants against bars of 85% and
+70%. The hand-off views of both revisions come from `make views`.
 
 Open: skew within a lane, an own check of the plan (30 ps), misses on lanes 0
 and 2 of the base and on every lane at SS in revision B (signoff/pending and
@@ -231,9 +233,10 @@ Closed:
 - `test_mode` and `scan_en` trees and a buffer at every port, built in the
   flow; the split of wide clock leaves; scan chains ordered by clock arrival
   (hold buffers after the tree 1,379, against 8,832 in the first pass).
-- Base revision: release run `base-release` (runs/base-release.rst), SIGNOFF
-  PASS with 29 checks passed; the bench alone catches 27 of 30 and 18 of 20
-  mutants against release bars of 85% and 70%.
+- Release runs: `base-release` (runs/base-release.rst) and, for release
+  1.0, `base-release-2` and `revb-release` (runs/release-1.0.rst), each
+  SIGNOFF PASS; the bench alone catches 27 of 30 and 18 of 20 mutants
+  against release bars of 85% and 70%.
 - Revision B: its own sign-off configuration (accepted by `lock` and
   `design` in CI), `[frozen]` table, outline goal, feed points and pin check;
   detailed route and ECO round with 0 routing violations (run `revb-eco`),
@@ -274,7 +277,11 @@ Open (each item stands in signoff/pending):
   at SS went from 69.9 ps (run `first-route`) to 52.4 ps. Revision B (run
   `revb-signoff`) reads 112.8 / 35.8 / 31.4 ps at SS, 81.9 / 26.6 / 23.3 at
   TT and 65.8 / 22.9 / 19.0 at FF, with lane 0's registers around the corner
-  where the second particle buffer meets lane 0's bank; no attempt of its
-  own was made on revision B.
+  where the second particle buffer meets lane 0's bank. The ECO round's
+  skew repair had estimated lane 0 at 54.6 ps at SS after its second pass,
+  with its edited clock nets on estimated wires
+  (build/revb/reports/eco_clock_skew.txt of run `revb-eco`), so on revision
+  B that estimate misses the routed figure by about 58 ps. No attempt of
+  its own was made on revision B after the route.
 - A clean-checkout run of `make signoff` for both revisions has not been
   timed as one command (see Running it).
