@@ -144,5 +144,9 @@ Not tried, since run 6 closed the items: the same edits with every wire routed a
 threshold swap to RVT for the hold item alone.
 
 After run 6, flow/eco_fix.tcl changed in one comment only (it named run 3 where the marker count
-it quotes was read from run 5's report). Stamps hash the content of a stage's inputs, so the next
-``make final`` runs the stage again, from the same input at the same thread count.
+it quotes was read from run 5's report). Stamps hash the content of a stage's inputs, so ``make final
+VARIANT=revb`` at commit dd4607e ran the stage again, from the same input at eight threads: the
+router ended at 0 markers after the same three iterations (23 after iteration 1), and the stage
+wrote a 5_eco_fix.odb equal byte for byte to run 6's (equal checksums), so the final stage, whose
+stamp hashes that content, did not run and the signed-off final database stands. ``make final
+VARIANT=base`` ran the base's stage again too, which copied its input byte for byte.
