@@ -99,3 +99,7 @@ the base's order and x. The Vt mix is 19.86% SLVT of 93,736 instances, with no R
 flip-flop and clock-tree cell LVT. Lane skew at SS reads 112.7 / 35.7 / 31.4 ps (lanes 0 / 1 / 2),
 at TT 81.9 / 26.5 / 23.3 and at FF 65.8 / 22.8 / 18.9, against 30. Lane 0's registers around the
 closed corner are the ones that the slew splits serve.
+
+The four items were closed afterwards by the last-repairs stage (run ``revb-fix``, run 6,
+runs/revb-fix.rst); the whole sign-off run on the final database built from it is run
+``revb-signoff`` (runs/revb-signoff.rst).
