@@ -153,7 +153,13 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   minutes, detailed route about two hours, ECO round about two and a half,
   last repairs up to 40 minutes, then the sign-off part). The sign-off part
   alone, with the final database up to date, took 49.5 minutes for revision
-  B (run `revb-signoff`). The target exits with an error while skew within a
+  B (run `revb-signoff`). A timed `make signoff VARIANT=base` in a fresh
+  clone at commit 0cccb0a, with an empty build folder, reached the end of
+  global route in 42 minutes (synthesis 1 min 25 s, floorplan and grid 56 s,
+  global placement 6 min 46 s, placement 1 min 45 s, clock tree 4 min 31 s,
+  global route 26 min 42 s; 87,529 instances at placement, as in run
+  `eco-cross`) and was stopped in detailed route, which would not have ended
+  within the session. The target exits with an error while skew within a
   lane is open, after every step has run.
 - Release: `make release VARIANT=base` (or `revb`) runs the sign-off command
   with the release bars, under which the bench alone must meet the mutant
