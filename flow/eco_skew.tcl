@@ -1,0 +1,1058 @@
+source flow/settings.tcl
+source flow/settings_route.tcl
+
+# CLOCK SKEW WITHIN A LANE, ON THE ROUTED TREE
+# The ECO round balances each lane's leaves on estimated wires for the clock nets it edits, and its
+# slew repair then splits the leaf nets whose far pins are slow: the leaf driver and its copy move
+# to the centres of their halves, but the BUFx2 delay stages that the skew repair put ahead of the
+# driver stay where the driver stood, and the copy's own stages are placed there too. A BUFx2
+# stage then drives a long wire to the moved leaf driver. On revision B's final database eight
+# such stages drive 41 to 50 um, all in lane 0 at the corner where the second particle buffer meets
+# its bank, and the routed wire there holds about three times the capacitance of its estimate
+# (clock_skew_eco_134: 16.7 fF routed against 5.9 fF estimated), so the stage takes 56 ps, hands
+# the leaf driver a 120 ps edge, and its registers arrive 50 to 60 ps after the lane's bulk. The
+# base has four such stages (22 to 48 um), also in lane 0.
+# This stage mends it on the extracted wires of the database it reads:
+#   - a delay stage whose one load is farther than the reach below is moved beside that load,
+#     with every stage of its chain, so that the long wire hangs on the stronger driver ahead;
+#   - every other leaf of a lane is compared with the lane's window (the span of the window's width
+#     that holds the most of the lane's registers, not counting the registers under a moved chain,
+#     which should drop into the bulk): a leaf above the window loses delay stages ahead of it, and
+#     a leaf below it gains BUFx2 stages beside it. The stages are whole,
+#     so a leaf is edited only where the setup slack of the paths that the edit shortens covers
+#     the change and a margin.
+# The edited clock nets are then timed on their placement estimate (as in the ECO round, which is
+# close for a stage beside its load), hold endpoints that the edits take below 0 ps are repaired,
+# and only the touched nets are routed again, as in the last-repairs stage. With nothing to mend,
+# the database and its extraction are copied unchanged.
+
+set skew_reach 10.0                      ;# um, from a delay stage to its one load
+set skew_window 24.0                     ;# ps at SS below the bound; the limit is 30 at each corner
+set skew_stage_delay 20.0                ;# ps at SS for one BUFx2 stage beside its load (run
+                                         ;# eco-route read 20 to 21 on staged leaves)
+set skew_tolerance 3.0                   ;# ps past the window before an edit is taken back
+set skew_setup_margin 10.0               ;# ps of setup left on a path that an edit shortens
+set skew_hold_margin 8.0                 ;# ps, reached by the hold repair
+set skew_fix_setup_margin 3.0            ;# ps, kept by the hold repair
+set skew_route_iterations $route_iterations
+
+# The stage runs in passes, each in a session of its own on the route and extraction of the one
+# before: the first pass cannot judge the leaves under the chains it moves.
+set pass $::env(ECO_SKEW_PASS)
+set input $::env(ECO_SKEW_IN)
+set input_spef $::env(ECO_SKEW_IN_SPEF)
+set output $::env(ECO_SKEW_OUT)
+
+read_db $input
+set lib_corners {SS TT FF}
+source flow/corners.tcl
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $lib_corners {
+  read_spef -corner $corner $input_spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+set stage_master [[ord::get_db] findMaster $clock_balance_buffer]
+
+proc slack_line {label} {
+  set line $label
+  foreach corner $::lib_corners {
+    append line [format " %s setup_ps %.1f hold_ps %.1f" $corner \
+      [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]]
+  }
+  return $line
+}
+
+# ARRIVALS
+# The latest rising arrival over the loaded corners (the slow corner's, with its derate), in ps.
+proc late_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin [string map {\\ {}} $name]]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco_skew: pin $name not found in the timing graph"
+  }
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || $late <= 0.0 || $late > 1e6} {
+    error "eco_skew: no clock arrival at $name"
+  }
+  return $late
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc lane_of {inst} {
+  if {[regexp {^gen_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane]} {
+    return lane$lane
+  }
+  return ""
+}
+
+# Each leaf driver of a register clock pin, with the late arrivals of its registers by lane (and
+# "other" for registers outside the lanes).
+proc leaves {} {
+  report_worst_slack -max > /dev/null
+  set result [dict create]
+  foreach inst [$::block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$net getFirstOutput] getInst] getName]
+    set lane [lane_of $inst]
+    if {$lane eq ""} {
+      dict set result $driver other 1
+    } else {
+      dict set result $driver $lane [concat [expr {[dict exists $result $driver $lane] ? [dict get $result $driver $lane] : {}}] [late_arrival $pin]]
+    }
+  }
+  return $result
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The latest and earliest leaves of each lane, by their registers' latest and earliest arrival.
+proc lane_extremes {count} {
+  set lines {}
+  dict for {driver lanes} [leaves] {
+    dict for {lane values} $lanes {
+      if {$lane ne "other"} {
+        set sorted [lsort -real $values]
+        lappend lines [list $lane [lindex $sorted 0] [lindex $sorted end] $driver [llength $values]]
+      }
+    }
+  }
+  set text {}
+  foreach lane [lsort -unique [lmap line $lines {lindex $line 0}]] {
+    set mine [lsearch -all -inline -index 0 $lines $lane]
+    foreach line [lrange [lsort -real -decreasing -index 2 $mine] 0 [expr {$count - 1}]] {
+      lappend text [format "  %s late leaf %.1f-%.1f ps %s (%d)" {*}$line]
+    }
+    foreach line [lrange [lsort -real -increasing -index 1 $mine] 0 [expr {$count - 1}]] {
+      lappend text [format "  %s early leaf %.1f-%.1f ps %s (%d)" {*}$line]
+    }
+  }
+  return [join $text "\n"]
+}
+
+proc lane_line {label} {
+  set times [dict create]
+  dict for {driver lanes} [leaves] {
+    dict for {lane values} $lanes {
+      if {$lane ne "other"} {
+        dict lappend times $lane {*}$values
+      }
+    }
+  }
+  set line $label
+  dict for {lane values} [lsort -stride 2 $times] {
+    set sorted [lsort -real $values]
+    append line [format " %s %.1f-%.1f (%.1f)" $lane [lindex $sorted 0] [lindex $sorted end] \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  }
+  return $line
+}
+
+# TREE
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc parent {inst} {
+  set pin [clock_input $inst]
+  if {$pin eq "" || [$pin getNet] eq "NULL" || [[$pin getNet] getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  return [[[$pin getNet] getFirstOutput] getInst]
+}
+
+# A delay stage: a BUFx2 of the ECO round's skew repair, of its slew repair's copies, or of this
+# stage.
+proc is_stage {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::clock_balance_buffer &&
+                [regexp {^(clock_skew_eco_\d+|clock_slew_eco_\d+_stage_\d+|eco_skew_\d+_\d+)$} [$inst getName]]}]
+}
+
+# The one load of an instance's output, or nothing.
+proc one_load {inst} {
+  set net [[clock_output $inst] getNet]
+  if {$net eq "NULL" || [$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The delay stages right ahead of an instance, nearest first, each driving only the next.
+proc stages_ahead {inst} {
+  set chain {}
+  set up [parent $inst]
+  while {$up ne "" && [is_stage $up] && [one_load $up] eq $inst} {
+    lappend chain $up
+    set inst $up
+    set up [parent $inst]
+  }
+  return $chain
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
+}
+
+proc xy {inst} {
+  lassign [$inst getLocation] x y
+  return [format "%.1f %.1f" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+set skew_report [open $reports/eco_skew_$pass.txt w]
+puts $skew_report "pass $pass: input $input with $input_spef"
+puts $skew_report [slack_line before]
+puts $skew_report [lane_line "lane late rising arrival at SS, earliest-latest (spread), ps, before:"]
+puts $skew_report [lane_extremes 4]
+
+# SNAPSHOT
+proc inst_key {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set inst_before [dict create]
+set status_before [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_before [$inst getName] [inst_key $inst]
+  dict set status_before [$inst getName] [$inst getPlacementStatus]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_before [$net getName] [net_key $net]
+  }
+}
+
+# SETUP SLACK OF THE PATHS AN EDIT SHORTENS
+# Delaying a leaf shortens the paths its registers launch; speeding it up shortens the paths they
+# capture. The worst setup slack over the loaded corners, in ps, or a large figure with no path.
+proc leaf_registers {driver} {
+  set insts {}
+  foreach iterm [[[clock_output [$::block findInst $driver]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend insts [$iterm getInst]
+    }
+  }
+  return $insts
+}
+
+proc worst_setup {driver side} {
+  set pins {}
+  foreach inst [leaf_registers $driver] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {$side eq "launch"} {
+      lappend pins [sta::find_pin $name/CLK]
+    } else {
+      foreach mterm {D SI SE} {
+        set pin [sta::find_pin $name/$mterm]
+        if {$pin ne "" && $pin ne "NULL"} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    return 1e6
+  }
+  set paths [expr {$side eq "launch" ? [find_timing_paths -from $pins -path_delay max] : [find_timing_paths -to $pins -path_delay max]}]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    error "eco_skew: unreadable setup slack '$slack' at leaf $driver"
+  }
+  return $slack
+}
+
+# FAR STAGES
+# A stage farther than the reach from its load is followed down its chain to the chain's load, and
+# the whole chain ahead of that load is moved.
+set moved_chains 0
+set moved_stages 0
+set moved_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![is_stage $inst]} {
+    continue
+  }
+  set load [one_load $inst]
+  if {$load eq "" || [distance $inst $load] <= $skew_reach} {
+    continue
+  }
+  set far $inst
+  set far_distance [distance $inst $load]
+  while {$load ne "" && [is_stage $load]} {
+    set load [one_load $load]
+  }
+  if {$load eq "" || [dict exists $moved_loads [$load getName]]} {
+    continue
+  }
+  set chain [stages_ahead $load]
+  set feed [parent [lindex $chain end]]
+  puts $skew_report [format "far stage %s %.1f um from its load; chain of %d ahead of %s at %s, fed by %s (%s)" \
+    [$far getName] $far_distance [llength $chain] [$load getName] [xy $load] \
+    [expr {$feed eq "" ? "-" : [$feed getName]}] [expr {$feed eq "" ? "-" : [[$feed getMaster] getName]}]]
+  lassign [$load getLocation] x y
+  foreach stage $chain {
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    incr moved_stages
+  }
+  dict set moved_loads [$load getName] 1
+  incr moved_chains
+}
+puts $skew_report "$moved_chains chains moved beside their loads, $moved_stages stages"
+
+# A leaf under a moved chain: the chain's load is the leaf driver or one of its ancestors.
+proc under_moved {driver} {
+  set inst [$::block findInst $driver]
+  while {$inst ne ""} {
+    if {[dict exists $::moved_loads [$inst getName]]} {
+      return 1
+    }
+    set inst [parent $inst]
+  }
+  return 0
+}
+
+# LANE BOUNDS AND LEAVES
+set all_leaves [leaves]
+set bounds [dict create]
+set counted [dict create]
+dict for {driver lanes} $all_leaves {
+  if {[under_moved $driver]} {
+    continue
+  }
+  dict for {lane values} $lanes {
+    if {$lane ne "other"} {
+      dict lappend counted $lane {*}$values
+    }
+  }
+}
+# Each lane's window is the span of the window's width that holds the most of its counted
+# registers; its bound is the window's top.
+dict for {lane values} $counted {
+  set sorted [lsort -real $values]
+  set best 0
+  set top [lindex $sorted end]
+  set last 0
+  for {set first 0} {$first < [llength $sorted]} {incr first} {
+    while {$last + 1 < [llength $sorted] && [lindex $sorted [expr {$last + 1}]] <= [lindex $sorted $first] + $skew_window} {
+      incr last
+    }
+    if {$last - $first + 1 > $best} {
+      set best [expr {$last - $first + 1}]
+      set top [expr {[lindex $sorted $first] + $skew_window}]
+    }
+  }
+  dict set bounds $lane $top
+  puts $skew_report [format "%s: %d of %d counted registers within %.1f to %.1f ps" $lane $best [llength $sorted] \
+    [expr {$top - $skew_window}] $top]
+}
+puts $skew_report "bounds: [lsort -stride 2 $bounds]"
+
+# STAGE EDITS
+set added 0
+set removed 0
+proc add_stages {inst count} {
+  set pin [clock_input $inst]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name eco_skew_${::pass}_$::added
+    set stage [odb::dbInst_create $::block $::stage_master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    set feed [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$stage findITerm A] connect $feed
+    [$stage findITerm Y] connect $net
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    incr ::added
+  }
+}
+
+# The stages right ahead of the instance go, nearest first.
+proc remove_stages {inst count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set stage [lindex [stages_ahead $inst] 0]
+    set feed [[$stage findITerm A] getNet]
+    set net [[$stage findITerm Y] getNet]
+    set pin [clock_input $inst]
+    $pin disconnect
+    [$stage findITerm A] disconnect
+    [$stage findITerm Y] disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    $pin connect $feed
+    incr ::removed
+  }
+}
+
+# The mean arrival of each lane's registers on a leaf, as " laneN time (count)".
+proc leaf_detail {lanes} {
+  set detail {}
+  dict for {lane values} $lanes {
+    if {$lane ne "other"} {
+      append detail [format " %s %.1f ps (%d)" $lane [mean $values] [llength $values]]
+    }
+  }
+  return $detail
+}
+
+# Whole stages: a positive count adds and a negative one removes. Each lane on a leaf gives the
+# range of counts that keeps its mean within its window, and a tree node's range is the common part
+# of its leaves' ranges (a leaf of registers outside the lanes sets none). Nodes are taken from the
+# root down, and a node whose leaves are all early, or all late, is edited ahead of it by the
+# fewest stages that bring them all into their windows; the leaves below then count the change.
+# A node above a moved chain's load is left alone, since its leaves' arrivals are not known yet.
+set ranges [dict create]
+set offsets [dict create]
+set below [dict create]
+set depth [dict create]
+set blocked [dict create]
+dict for {driver lanes} $all_leaves {
+  set low -1000
+  set high 1000
+  dict for {lane values} $lanes {
+    if {$lane eq "other"} {
+      continue
+    }
+    set time [mean $values]
+    set bound [dict get $bounds $lane]
+    set low [expr {max($low, int(ceil(($bound - $skew_window - $time) / $skew_stage_delay)))}]
+    set high [expr {min($high, int(floor(($bound - $time) / $skew_stage_delay)))}]
+  }
+  dict set ranges $driver [list $low $high]
+  dict set offsets $driver 0
+  set path {}
+  set inst [$block findInst $driver]
+  while {$inst ne ""} {
+    if {![is_stage $inst]} {
+      lappend path [$inst getName]
+    }
+    set inst [parent $inst]
+  }
+  set level [llength $path]
+  foreach node $path {
+    dict lappend below $node $driver
+    dict set depth $node $level
+    incr level -1
+    if {[under_moved $driver]} {
+      dict set blocked $node 1
+    }
+  }
+}
+
+# SHARED LEAVES
+# A leaf that clocks registers of two lanes whose windows it cannot meet at once keeps the lane
+# with the most registers on it; each register of another lane (at most a few) moves to the
+# nearest leaf that clocks only its own lane, sits within that lane's window, is not under a moved
+# chain and has room under the tree's cluster size, within the distance below.
+set skew_rehome_registers 4
+set skew_rehome_distance 30.0            ;# um from the register to the leaf driver
+set rehomed 0
+proc leaf_sinks {driver} {
+  set count 0
+  foreach iterm [[[clock_output [$::block findInst $driver]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+dict for {driver lanes} $all_leaves {
+  lassign [dict get $ranges $driver] low high
+  if {$low <= $high || [under_moved $driver]} {
+    continue
+  }
+  set counts {}
+  dict for {lane values} $lanes {
+    if {$lane ne "other"} {
+      lappend counts [list $lane [llength $values]]
+    }
+  }
+  set keep [lindex [lsort -integer -decreasing -index 1 $counts] 0 0]
+  set movers {}
+  foreach inst [leaf_registers $driver] {
+    set lane [lane_of $inst]
+    if {$lane ne "" && $lane ne $keep} {
+      lappend movers $inst
+    }
+  }
+  if {[llength $movers] > $skew_rehome_registers} {
+    puts $skew_report [format "  leaf %s: %d registers outside %s, too many to move" $driver [llength $movers] $keep]
+    continue
+  }
+  set done 1
+  foreach inst $movers {
+    set lane [lane_of $inst]
+    set best ""
+    set best_distance 0
+    dict for {other other_lanes} $all_leaves {
+      if {$other eq $driver || [dict keys $other_lanes] ne [list $lane] || [under_moved $other]} {
+        continue
+      }
+      lassign [dict get $ranges $other] other_low other_high
+      set other_inst [$block findInst $other]
+      if {$other_low > 0 || $other_high < 0 || ![string match BUF* [[$other_inst getMaster] getName]]
+          || [leaf_sinks $other] >= $cts_cluster_size} {
+        continue
+      }
+      set d [distance $inst $other_inst]
+      if {$d <= $skew_rehome_distance && ($best eq "" || $d < $best_distance)} {
+        set best $other
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      puts $skew_report [format "  leaf %s: no leaf of %s within %.0f um for %s" $driver $lane $skew_rehome_distance [$inst getName]]
+      set done 0
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect [[clock_output [$block findInst $best]] getNet]
+    incr rehomed
+    puts $skew_report [format "  register %s moves from leaf %s to leaf %s, %.1f um away" [$inst getName] $driver $best $best_distance]
+  }
+  if {$done} {
+    # The leaf's range is now its kept lane's alone.
+    set values [dict get $lanes $keep]
+    set time [mean $values]
+    set bound [dict get $bounds $keep]
+    dict set ranges $driver [list [expr {int(ceil(($bound - $skew_window - $time) / $skew_stage_delay))}] \
+      [expr {int(floor(($bound - $time) / $skew_stage_delay))}]]
+    dict set all_leaves $driver [dict create $keep $values]
+  }
+}
+puts $skew_report "registers moved to a leaf of their own lane: $rehomed"
+
+proc node_range {node} {
+  set low -1000
+  set high 1000
+  foreach driver [dict get $::below $node] {
+    lassign [dict get $::ranges $driver] leaf_low leaf_high
+    set offset [dict get $::offsets $driver]
+    set low [expr {max($low, $leaf_low - $offset)}]
+    set high [expr {min($high, $leaf_high - $offset)}]
+  }
+  return [list $low $high]
+}
+
+proc node_detail {node} {
+  set times [dict create]
+  foreach driver [dict get $::below $node] {
+    dict for {lane values} [dict get $::all_leaves $driver] {
+      if {$lane ne "other"} {
+        dict lappend times $lane {*}$values
+      }
+    }
+  }
+  set detail [format " (%d leaves)" [llength [dict get $::below $node]]]
+  dict for {lane values} [lsort -stride 2 $times] {
+    set sorted [lsort -real $values]
+    append detail [format " %s %.1f-%.1f ps (%d)" $lane [lindex $sorted 0] [lindex $sorted end] [llength $values]]
+  }
+  return $detail
+}
+
+set kept 0
+set edits [dict create]
+set reparented [dict create]
+set nodes [lsort -integer -stride 2 -index 1 $depth]
+foreach {node level} $nodes {
+  if {[dict exists $blocked $node]} {
+    continue
+  }
+  lassign [node_range $node] low high
+  if {$low <= 0 && $high >= 0} {
+    continue
+  }
+  set inst [$block findInst $node]
+  if {$low > $high} {
+    # Only a leaf is reported: above it, a node with leaves on both sides is the usual case.
+    if {[llength [dict get $below $node]] == 1 && [dict get $below $node] eq $node} {
+      puts $skew_report [format "  leaf %s%s: its lanes' windows disagree, kept" $node [node_detail $node]]
+      incr kept
+    }
+    continue
+  }
+  if {$low > 0} {
+    set count $low
+  } else {
+    set count [expr {max($high, -[llength [stages_ahead $inst]])}]
+    if {$count == 0} {
+      if {[llength [dict get $below $node]] == 1 && [dict get $below $node] eq $node} {
+        # A late leaf buffer with no stage ahead of it, that may lose a stage's delay or more,
+        # takes its clock from its parent's input instead, which skips the parent buffer.
+        set up [parent $inst]
+        if {$low <= -1 && $up ne "" && [string match BUF* [[$up getMaster] getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+          set pin [clock_input $inst]
+          set from [$pin getNet]
+          set to [[clock_input $up] getNet]
+          $pin disconnect
+          $pin connect $to
+          set parent_name [$up getName]
+          if {[$from getITermCount] == 1} {
+            # The parent is left with no load, and goes with its output net.
+            [$up findITerm A] disconnect
+            [$up findITerm Y] disconnect
+            odb::dbInst_destroy $up
+            odb::dbNet_destroy $from
+            dict set reparented $node ""
+            puts $skew_report [format "  leaf %s%s: takes its clock ahead of %s, which is left with no load and removed" $node [node_detail $node] $parent_name]
+          } else {
+            dict set reparented $node [$from getName]
+            puts $skew_report [format "  leaf %s%s: takes its clock ahead of %s" $node [node_detail $node] $parent_name]
+          }
+          continue
+        }
+        puts $skew_report [format "  leaf %s%s: no stage to remove, kept" $node [node_detail $node]]
+        incr kept
+      }
+      continue
+    }
+  }
+  set slack 1e6
+  foreach driver [dict get $below $node] {
+    set slack [expr {min($slack, [worst_setup $driver [expr {$count > 0 ? "launch" : "capture"}]])}]
+  }
+  set change [expr {abs($count) * $skew_stage_delay}]
+  if {$slack < $change + $skew_setup_margin} {
+    set fit [expr {int(floor(($slack - $skew_setup_margin) / $skew_stage_delay))}]
+    puts $skew_report [format "  node %s%s: %+d stages wanted, setup slack %.1f ps allows %d" $node [node_detail $node] $count $slack [expr {max($fit, 0)}]]
+    if {$fit <= 0} {
+      incr kept
+      continue
+    }
+    set count [expr {$count > 0 ? $fit : -$fit}]
+  }
+  if {$count > 0} {
+    add_stages $inst $count
+  } else {
+    remove_stages $inst [expr {-$count}]
+  }
+  foreach driver [dict get $below $node] {
+    dict set offsets $driver [expr {[dict get $offsets $driver] + $count}]
+  }
+  dict set edits $node $count
+  puts $skew_report [format "  node %s%s: %+d stages, setup slack %.1f ps" $node [node_detail $node] $count $slack]
+}
+puts $skew_report "stages added $added, removed $removed at [dict size $edits] nodes; [dict size $reparented] leaves take their clock one level up; leaves out of their window kept as they are: $kept"
+flush $skew_report
+
+if {$moved_stages + $added + $removed + $rehomed + [dict size $reparented] == 0} {
+  puts $skew_report "nothing to mend: the database and its extraction are copied unchanged"
+  close $skew_report
+  puts "eco_skew: [exec cat $reports/eco_skew_$pass.txt]"
+  file copy -force $input $output.odb
+  file copy -force $input_spef $output.spef
+  exit
+}
+
+# WIRES OF EDITED CLOCK NETS
+# The new and edited clock nets, and those with a moved stage on them, take their placement
+# estimate in place of their extraction (as in the ECO round: flow/eco_clock_estimate.tcl in a
+# session of its own, merged by flow/spef_merge.py).
+proc estimate_edits {label} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set edited [expr {![dict exists $::net_before $name] || [dict get $::net_before $name] ne [net_key $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $::inst_before [$inst getName]] && [dict get $::inst_before [$inst getName]] ne [inst_key $inst]} {
+        set edited 1
+      }
+    }
+    if {$edited} {
+      lappend names $name
+    }
+  }
+  set stem $::build/eco_skew_edits_$::pass
+  write_db $stem.odb
+  set file [open $stem.nets w]
+  puts $file [join $names "\n"]
+  close $file
+  file delete -force $stem.estimate.spef
+  set ::env(ECO_ESTIMATE_DB) $stem.odb
+  set ::env(ECO_ESTIMATE_SPEF) $stem.estimate.spef
+  exec openroad -threads 4 -no_init -exit flow/eco_clock_estimate.tcl >& $stem.estimate.log
+  exec python3 flow/spef_merge.py $::input_spef $stem.estimate.spef $stem.nets $stem.spef >& $stem.merge.log
+  puts $::skew_report "$label: [llength $names] clock nets given an estimated wire: [exec cat $stem.merge.log]"
+  foreach corner $::lib_corners {
+    read_spef -corner $corner $stem.spef
+  }
+  puts $::skew_report [slack_line "$label, estimated"]
+  puts $::skew_report [lane_line "$label, lanes estimated:"]
+  flush $::skew_report
+}
+estimate_edits "after the clock edits"
+
+# OVERSHOOT
+# A stage's delay depends on the driver it feeds, so an edited node with a leaf that the estimate
+# puts more than the tolerance beyond its window is taken one stage back toward where it was, and
+# the edits are estimated again, for a few rounds.
+set skew_rounds 3
+for {set round 1} {$round <= $skew_rounds} {incr round} {
+  set now [leaves]
+  set changed 0
+  dict for {node count} $edits {
+    if {$count == 0} {
+      continue
+    }
+    set over 0
+    set under 0
+    foreach driver [dict get $below $node] {
+      if {![dict exists $now $driver]} {
+        continue
+      }
+      dict for {lane values} [dict get $now $driver] {
+        if {$lane eq "other"} {
+          continue
+        }
+        set time [mean $values]
+        set bound [dict get $bounds $lane]
+        if {$time > $bound + $skew_tolerance} {
+          set over 1
+        }
+        if {$time < $bound - $skew_window - $skew_tolerance} {
+          set under 1
+        }
+      }
+    }
+    set inst [$block findInst $node]
+    if {$count > 0 && $over} {
+      remove_stages $inst 1
+      dict set edits $node [expr {$count - 1}]
+    } elseif {$count < 0 && $under} {
+      add_stages $inst 1
+      dict set edits $node [expr {$count + 1}]
+    } else {
+      continue
+    }
+    puts $skew_report [format "  round %d: node %s, now %+d stages" $round $node [dict get $edits $node]]
+    incr changed
+  }
+  dict for {node from} $reparented {
+    if {$from eq "" || ![dict exists $now $node]} {
+      continue
+    }
+    set under 0
+    dict for {lane values} [dict get $now $node] {
+      if {$lane ne "other" && [mean $values] < [dict get $bounds $lane] - $skew_window - $skew_tolerance} {
+        set under 1
+      }
+    }
+    if {$under && [$block findNet $from] ne "NULL"} {
+      set pin [clock_input [$block findInst $node]]
+      $pin disconnect
+      $pin connect [$block findNet $from]
+      dict set reparented $node ""
+      puts $skew_report [format "  round %d: leaf %s takes its clock from its parent again" $round $node]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_edits "after round $round"
+}
+puts $skew_report [lane_extremes 4]
+flush $skew_report
+
+# HOLD
+# Endpoints that the edits took below 0 ps are repaired to the margin, with every other endpoint
+# set aside by a hold false path for this pass, which is removed after it; the hold false paths
+# are counted before and after, and the stage stops if the count differs.
+proc hold_ends_below {margin} {
+  report_worst_slack -min > /dev/null
+  set ends [dict create]
+  foreach corner $::lib_corners {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        error "eco_skew: unreadable hold slack '$slack' at $name"
+      }
+      if {![dict exists $ends $name] || [lindex [dict get $ends $name] 0] > $slack} {
+        dict set ends $name [list $slack $pin]
+      }
+    }
+  }
+  return $ends
+}
+proc hold_false_paths {} {
+  set file $::build/eco_skew_hold_$::pass.sdc
+  write_sdc $file
+  set count [llength [regexp -all -inline -line {^set_false_path .*-hold} [exec cat $file]]]
+  file delete $file
+  return $count
+}
+set repair {}
+set others {}
+dict for {name entry} [hold_ends_below $skew_hold_margin] {
+  lassign $entry slack pin
+  if {$slack < 0.0} {
+    lappend repair $pin
+  } else {
+    lappend others $pin
+  }
+}
+puts $skew_report [format "hold endpoints below %.0f ps after the edits: %d below 0 ps, %d set aside" \
+  $skew_hold_margin [llength $repair] [llength $others]]
+if {[llength $repair] > 0} {
+  set exceptions_before [hold_false_paths]
+  set cells_before [llength [$block getInsts]]
+  if {[llength $others] > 0} {
+    set_false_path -hold -to $others
+    if {[hold_false_paths] != $exceptions_before + 1} {
+      error "eco_skew: the hold false path was not taken"
+    }
+  }
+  unset_dont_use [get_lib_cells $hold_buffers]
+  repair_timing -hold -setup_margin $skew_fix_setup_margin -hold_margin $skew_hold_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells $hold_buffers]
+  if {[llength $others] > 0} {
+    unset_path_exceptions -hold -to $others
+  }
+  if {[hold_false_paths] != $exceptions_before} {
+    error "eco_skew: the hold pass left [expr {[hold_false_paths] - $exceptions_before}] hold false paths behind"
+  }
+  puts $skew_report [format "hold buffers: %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+}
+puts $skew_report [slack_line "after hold repair, estimated"]
+flush $skew_report
+
+# LEGALIZATION
+# Cells that kept their master stay where they are, so only new, moved and resized cells move.
+set_global_routing_layer_adjustment $signal_layers $grt_adjustment
+global_route -start_incremental
+set changed_insts 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $inst_before $name] && [dict get $inst_before $name] eq [inst_key $inst]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr changed_insts
+  }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status_before $name]} {
+    $inst setPlacementStatus [dict get $status_before $name]
+  }
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
+    lassign [$inst getLocation] x y
+    puts $skew_report [format "  new or changed cell %s %s at %.3f %.3f um" $name [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+# WIRES TO REDO
+# As in the last-repairs stage: the nets that gained or lost a pin, or one of whose cells moved
+# or changed master, the nets of the cells beside a new or moved cell (within a row above and
+# below and 1 um to each side, whose pin access points change), and the listed nets lose their
+# wires.
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
+    dict set moved $name 1
+  }
+}
+set near_margin_x [expr {1 * $dbu}]
+set near_margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
+set boxes {}
+dict for {name flag} $moved {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $near_margin_x}] [expr {[$box yMin] - $near_margin_y}] \
+    [expr {[$box xMax] + $near_margin_x}] [expr {[$box yMax] + $near_margin_y}]]
+}
+set beside [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $moved $name] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      dict set beside $name 1
+      break
+    }
+  }
+}
+# The nets listed for this revision in flow/eco_fix_reroute.txt lose their wires too: on revision
+# B the router stops with DRT-1231 at rec_data[15]$_DFF_P_/SE while that pin's kept wires stand
+# (both runs of this stage without the list, and the last-repairs stage's first runs).
+set reroute {}
+set file [open flow/eco_fix_reroute.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S+)\s+\S} $line -> variant name]} {
+    error "eco_skew: unread line of flow/eco_fix_reroute.txt: '$line'"
+  }
+  if {$variant eq $::env(VARIANT)} {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco_skew: net $name of flow/eco_fix_reroute.txt not found"
+    }
+    lappend reroute $name
+  }
+}
+close $file
+set redo {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_key $net]
+                     || [lsearch -exact $reroute $name] >= 0}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set name_of_inst [[$iterm getInst] getName]
+      if {[dict exists $moved $name_of_inst] || [dict exists $beside $name_of_inst]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    lappend redo $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts $skew_report "changed_cells $changed_insts cells_beside [dict size $beside] listed_nets [llength $reroute] nets_routed_again [llength $redo]"
+flush $skew_report
+# ECO_SKEW_STOP=1 ends the stage here, to judge the edits without the route; nothing is written.
+if {[info exists ::env(ECO_SKEW_STOP)] && $::env(ECO_SKEW_STOP) eq "1"} {
+  close $skew_report
+  puts "eco_skew: [exec cat $reports/eco_skew_$pass.txt]"
+  exit 1
+}
+
+# ROUTE
+# The clock tree's non-default rule is set aside on the nets that keep their wires while the router
+# runs, and put back before the database is written, as in the last-repairs stage (read back from
+# disk, their kept wires show the router's rule check spacing markers against the rule). The clock
+# nets routed again are routed without it and keep none: the first run of this stage routed 30
+# of them with the rule, and the router stopped in its iteration 0 with DRT-1231 (no access
+# point) at rec_data[15]$_DFF_P_/SE, far from every edit, as the last-repairs stage did in its
+# runs with the rule on.
+global_route -end_incremental -congestion_report_file $reports/eco_skew_congestion_$pass.rpt
+set ndr_kept [dict create]
+set ndr_dropped 0
+set redo_names [dict create]
+foreach name $redo {
+  dict set redo_names $name 1
+}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  if {[dict exists $redo_names [$net getName]]} {
+    incr ndr_dropped
+  } else {
+    dict set ndr_kept [$net getName] $rule
+  }
+  $net setNonDefaultRule NULL
+}
+puts $skew_report "clock non-default rule set aside during the route on [dict size $ndr_kept] nets that keep their wires, and taken off $ndr_dropped nets routed again"
+flush $skew_report
+detailed_route -output_drc $reports/eco_skew_drc_$pass.rpt -droute_end_iter $skew_route_iterations -verbose 1
+dict for {name rule} $ndr_kept {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_skew_drc_$pass.rpt]]]
+puts $skew_report "router markers after iterations 0 to $skew_route_iterations: $violations"
+
+write_db $output.odb
+
+# RESULT
+# The database is written first, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output.spef
+foreach corner $lib_corners {
+  read_spef -corner $corner $output.spef
+}
+puts $skew_report [slack_line after]
+puts $skew_report [lane_line "lanes after the route:"]
+puts $skew_report [lane_extremes 4]
+close $skew_report
+puts "eco_skew: [exec cat $reports/eco_skew_$pass.txt]"
+set setup_worst 0.0
+foreach corner $lib_corners {
+  set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene [sta::find_scene $corner] max])}]
+}
+if {$violations || $setup_worst < 0.0} {
+  file copy -force $output.odb $output.failed.odb
+  file delete $output.odb
+  error "eco_skew: [expr {$violations ? "$violations router markers" : "setup below 0 ps"}] after the route, see $reports/eco_skew_$pass.txt"
+}
