@@ -159,24 +159,22 @@ $(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
 	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_eco_vt.log | (grep -E '^eco_vt|^swap|Error' || true)
 
 # Clock skew within each lane, on the extracted wires of the ECO round, with only the touched nets
-# routed again, in two passes: the second reads the first's route and extraction. A pass with
-# nothing to mend copies its database and extraction, and the copy is touched.
-ECO_SKEW := openroad -threads 8 -no_init -exit flow/eco_skew.tcl
+# routed again (flow/eco_skew.tcl). It stands outside the chain to the final database: its runs so
+# far are recorded in runs/eco-skew.rst. With nothing to mend it copies its database and
+# extraction, and the copy is touched.
 $(BUILD)/stamps/eco_skew.hash: $(BUILD)/5_eco_vt.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_skew.tcl flow/eco_fix_reroute.txt flow/eco_clock_estimate.tcl flow/spef_merge.py $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_skew.odb: $(BUILD)/stamps/eco_skew.hash
-	ECO_SKEW_PASS=1 ECO_SKEW_IN=$(BUILD)/5_eco_vt.odb ECO_SKEW_IN_SPEF=$(BUILD)/5_eco.spef ECO_SKEW_OUT=$(BUILD)/5_eco_skew_1 \
-	  $(ECO_SKEW) 2>&1 | tee $(BUILD)/logs/5_eco_skew_1.log | (grep -E '^eco_skew|Error' || true)
-	ECO_SKEW_PASS=2 ECO_SKEW_IN=$(BUILD)/5_eco_skew_1.odb ECO_SKEW_IN_SPEF=$(BUILD)/5_eco_skew_1.spef ECO_SKEW_OUT=$(BUILD)/5_eco_skew \
-	  $(ECO_SKEW) 2>&1 | tee $(BUILD)/logs/5_eco_skew_2.log | (grep -E '^eco_skew|Error' || true)
+	ECO_SKEW_PASS=1 ECO_SKEW_IN=$(BUILD)/5_eco_vt.odb ECO_SKEW_IN_SPEF=$(BUILD)/5_eco.spef ECO_SKEW_OUT=$(BUILD)/5_eco_skew \
+	  openroad -threads 8 -no_init -exit flow/eco_skew.tcl 2>&1 | tee $(BUILD)/logs/5_eco_skew.log | (grep -E '^eco_skew|Error' || true)
 	touch $@
 
-# Last repairs on the extracted wires of the skew stage (hold, slew, clock-pin slew, listed nets),
+# Last repairs on the extracted wires of the ECO round (hold, slew, clock-pin slew, listed nets),
 # with only the touched nets routed again. With nothing to mend it copies its input, and the copy
 # keeps its input's date, so it is touched. Its database is the input of the final stage.
-$(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_skew.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco_skew.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
+$(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_vt.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
 	openroad -threads 8 -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)

@@ -3,10 +3,9 @@ source flow/settings_route.tcl
 
 # LAST REPAIRS ON THE ROUTED DATABASE
 # The ECO round routes the whole design again, so a few items can still miss the sign-off limits
-# once its route is extracted. This stage finds them on the extracted wires of the clock skew
-# stage that follows the ECO round (flow/eco_skew.tcl) and mends each one locally: only the nets
-# that an edit touches, and the nets named for a layout marker, are routed again; every other
-# wire stays as it is.
+# once its route is extracted. This stage finds them on the extracted wires of the ECO round and
+# mends each one locally: only the nets that an edit touches, and the nets named for a layout
+# marker, are routed again; every other wire stays as it is.
 #   - hold below 0 ps at any corner: the hold repair, with every other endpoint set aside;
 #   - slew over the pin's limit at any corner (a data net): a buffer halfway to the pins over it;
 #   - slew over the specification's 60 ps at a register clock pin at TT: a clock buffer halfway
@@ -29,7 +28,7 @@ set fix_slew_buffer BUFx4_ASAP7_75t_L
 set fix_route_iterations $route_iterations
 set fix_clock_buffer BUFx12_ASAP7_75t_L
 
-read_db $build/5_eco_skew.odb
+read_db $build/5_eco_vt.odb
 set lib_corners {SS TT FF}
 source flow/corners.tcl
 set_dont_use $dont_use
@@ -38,9 +37,9 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The clock skew stage writes the extraction of the database it writes.
+# The threshold swaps after the ECO round keep every wire, so its extraction still holds.
 foreach corner $lib_corners {
-  read_spef -corner $corner $build/5_eco_skew.spef
+  read_spef -corner $corner $build/5_eco.spef
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -203,7 +202,7 @@ if {[dict size $hold_found] + [dict size $slew_found] + [dict size $clock_found]
   puts $fix_report "nothing to mend: the routed database is copied unchanged"
   close $fix_report
   puts "eco_fix: [exec cat $reports/eco_fix.txt]"
-  file copy -force $build/5_eco_skew.odb $build/5_eco_fix.odb
+  file copy -force $build/5_eco_vt.odb $build/5_eco_fix.odb
   exit
 }
 

@@ -13,12 +13,11 @@ source flow/settings_route.tcl
 # the leaf driver a 120 ps edge, and its registers arrive 50 to 60 ps after the lane's bulk. The
 # base has four such stages (22 to 48 um), also in lane 0.
 # This stage mends it on the extracted wires of the database it reads:
-#   - a delay stage whose one load is farther than the reach below is moved beside that load,
-#     with every stage of its chain, so that the long wire hangs on the stronger driver ahead;
-#   - every other leaf of a lane is compared with the lane's window (the span of the window's width
-#     that holds the most of the lane's registers, not counting the registers under a moved chain,
-#     which should drop into the bulk): a leaf above the window loses delay stages ahead of it, and
-#     a leaf below it gains BUFx2 stages beside it. The stages are whole,
+#   - a delay stage whose one load is farther than the reach below takes a stronger buffer, so
+#     that the long wire has a driver fit for it;
+#   - each leaf of a lane is then compared with the lane's window (the span of the window's width
+#     that holds the most of the lane's registers): a leaf above the window loses delay stages
+#     ahead of it, and a leaf below it gains BUFx2 stages beside it. The stages are whole,
 #     so a leaf is edited only where the setup slack of the paths that the edit shortens covers
 #     the change and a margin.
 # The edited clock nets are then timed on their placement estimate (as in the ECO round, which is
@@ -36,8 +35,8 @@ set skew_hold_margin 8.0                 ;# ps, reached by the hold repair
 set skew_fix_setup_margin 3.0            ;# ps, kept by the hold repair
 set skew_route_iterations $route_iterations
 
-# The stage runs in passes, each in a session of its own on the route and extraction of the one
-# before: the first pass cannot judge the leaves under the chains it moves.
+# The stage can run in passes, each in a session of its own on the route and extraction of the one
+# before, since a pass cannot judge the leaves under the chains it moves; make runs one.
 set pass $::env(ECO_SKEW_PASS)
 set input $::env(ECO_SKEW_IN)
 set input_spef $::env(ECO_SKEW_IN_SPEF)
@@ -268,6 +267,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global route starts before any edit, so that it gives guides to every net made
+# or changed below. Started after the edits, as in this stage's first run on revision B, it gave
+# none to the nets of new cells that legalization left where they stood, and seven such nets
+# (three from a delay stage to its leaf driver, four from a hold buffer) stayed without wires.
+set_global_routing_layer_adjustment $signal_layers $grt_adjustment
+global_route -start_incremental
+
 # SETUP SLACK OF THE PATHS AN EDIT SHORTENS
 # Delaying a leaf shortens the paths its registers launch; speeding it up shortens the paths they
 # capture. The worst setup slack over the loaded corners, in ps, or a large figure with no path.
@@ -311,10 +317,34 @@ proc worst_setup {driver side} {
 }
 
 # FAR STAGES
-# A stage farther than the reach from its load is followed down its chain to the chain's load, and
-# the whole chain ahead of that load is moved.
-set moved_chains 0
-set moved_stages 0
+# A stage farther than the reach from its load takes the stronger buffer, of those below, that
+# clocks the registers under that load earliest on the extracted wires (the long wire stays and
+# only pin capacitances change, so the timer reads it at once). Moving the whole chain beside the
+# load instead (runs 3 and 4 of runs/eco-skew.rst) put the long wire on the driver ahead of the
+# chain, and in run 4 the router took that wire through the crowded corner at 37.8 fF, 125 ps at
+# the far end.
+set skew_far_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+proc first_register_under {inst} {
+  set seen 0
+  while {$inst ne "" && $seen < 20} {
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        return [[$iterm getInst] findITerm CLK]
+      }
+    }
+    set next ""
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [clock_input [$iterm getInst]] ne ""} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    set inst $next
+    incr seen
+  }
+  return ""
+}
+set upsized_far 0
 set moved_loads [dict create]
 foreach inst [$block getInsts] {
   if {![is_stage $inst]} {
@@ -324,29 +354,33 @@ foreach inst [$block getInsts] {
   if {$load eq "" || [distance $inst $load] <= $skew_reach} {
     continue
   }
-  set far $inst
-  set far_distance [distance $inst $load]
-  while {$load ne "" && [is_stage $load]} {
-    set load [one_load $load]
-  }
-  if {$load eq "" || [dict exists $moved_loads [$load getName]]} {
+  set pin [first_register_under $load]
+  if {$pin eq ""} {
+    puts $skew_report [format "far stage %s %.1f um from %s: no register found under it, kept" [$inst getName] [distance $inst $load] [$load getName]]
     continue
   }
-  set chain [stages_ahead $load]
-  set feed [parent [lindex $chain end]]
-  puts $skew_report [format "far stage %s %.1f um from its load; chain of %d ahead of %s at %s, fed by %s (%s)" \
-    [$far getName] $far_distance [llength $chain] [$load getName] [xy $load] \
-    [expr {$feed eq "" ? "-" : [$feed getName]}] [expr {$feed eq "" ? "-" : [[$feed getMaster] getName]}]]
-  lassign [$load getLocation] x y
-  foreach stage $chain {
-    $stage setLocation $x $y
-    $stage setPlacementStatus PLACED
-    incr moved_stages
+  report_worst_slack -max > /dev/null
+  set first [late_arrival $pin]
+  set best [$inst getMaster]
+  set best_time $first
+  foreach candidate $skew_far_buffers {
+    $inst swapMaster [[ord::get_db] findMaster $candidate]
+    report_worst_slack -max > /dev/null
+    set time [late_arrival $pin]
+    if {$time < $best_time - 1.0} {
+      set best [$inst getMaster]
+      set best_time $time
+    }
   }
-  dict set moved_loads [$load getName] 1
-  incr moved_chains
+  $inst swapMaster $best
+  report_worst_slack -max > /dev/null
+  puts $skew_report [format "far stage %s %.1f um from %s at %s: %s, register %s clocked at %.1f ps, was %.1f" \
+    [$inst getName] [distance $inst $load] [$load getName] [xy $load] [$best getName] \
+    [[$pin getInst] getName] $best_time $first]
+  incr upsized_far
 }
-puts $skew_report "$moved_chains chains moved beside their loads, $moved_stages stages"
+puts $skew_report "$upsized_far far stages resized"
+set moved_stages $upsized_far
 
 # A leaf under a moved chain: the chain's load is the leaf driver or one of its ancestors.
 proc under_moved {driver} {
@@ -698,7 +732,7 @@ if {$moved_stages + $added + $removed + $rehomed + [dict size $reparented] == 0}
 }
 
 # WIRES OF EDITED CLOCK NETS
-# The new and edited clock nets, and those with a moved stage on them, take their placement
+# The new and edited clock nets, and those with a moved cell on them, take their placement
 # estimate in place of their extraction (as in the ECO round: flow/eco_clock_estimate.tcl in a
 # session of its own, merged by flow/spef_merge.py).
 proc estimate_edits {label} {
@@ -709,9 +743,10 @@ proc estimate_edits {label} {
     }
     set name [$net getName]
     set edited [expr {![dict exists $::net_before $name] || [dict get $::net_before $name] ne [net_key $net]}]
+    # A cell that moved makes its nets' extraction stale; one that only changed master does not.
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[dict exists $::inst_before [$inst getName]] && [dict get $::inst_before [$inst getName]] ne [inst_key $inst]} {
+      if {[dict exists $::inst_before [$inst getName]] && [lindex [dict get $::inst_before [$inst getName]] 1] ne [lindex [inst_key $inst] 1]} {
         set edited 1
       }
     }
@@ -879,8 +914,6 @@ flush $skew_report
 
 # LEGALIZATION
 # Cells that kept their master stay where they are, so only new, moved and resized cells move.
-set_global_routing_layer_adjustment $signal_layers $grt_adjustment
-global_route -start_incremental
 set changed_insts 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -943,9 +976,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets listed for this revision in flow/eco_fix_reroute.txt lose their wires too: on revision
-# B the router stops with DRT-1231 at rec_data[15]$_DFF_P_/SE while that pin's kept wires stand
-# (both runs of this stage without the list, and the last-repairs stage's first runs).
+# The nets listed for this revision in flow/eco_fix_reroute.txt (the last-repairs stage's list)
+# lose their wires too: on revision B the router stops with DRT-1231 at rec_data[15]$_DFF_P_/SE
+# while that pin's kept wires stand (runs 1 and 2 of this stage, and the last-repairs stage's
+# first runs).
 set reroute {}
 set file [open flow/eco_fix_reroute.txt]
 foreach line [split [read $file] "\n"] {
@@ -1031,6 +1065,17 @@ dict for {name rule} $ndr_kept {
 }
 set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_skew_drc_$pass.rpt]]]
 puts $skew_report "router markers after iterations 0 to $skew_route_iterations: $violations"
+# A net of two or more pins without a wire would be timed with no load; the stage stops on one.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts $skew_report "nets without a wire: [llength $unrouted] $unrouted"
 
 write_db $output.odb
 
@@ -1051,8 +1096,8 @@ set setup_worst 0.0
 foreach corner $lib_corners {
   set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene [sta::find_scene $corner] max])}]
 }
-if {$violations || $setup_worst < 0.0} {
+if {$violations || [llength $unrouted] || $setup_worst < 0.0} {
   file copy -force $output.odb $output.failed.odb
   file delete $output.odb
-  error "eco_skew: [expr {$violations ? "$violations router markers" : "setup below 0 ps"}] after the route, see $reports/eco_skew_$pass.txt"
+  error "eco_skew: $violations router markers, [llength $unrouted] nets without a wire, worst setup [expr {$setup_worst * 1e12}] ps after the route, see $reports/eco_skew_$pass.txt"
 }
