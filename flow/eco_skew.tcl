@@ -15,11 +15,12 @@ source flow/settings_route.tcl
 # This stage mends it on the extracted wires of the database it reads:
 #   - a delay stage whose one load is farther than the reach below takes a stronger buffer, so
 #     that the long wire has a driver fit for it;
-#   - each leaf of a lane is then compared with the lane's window (the span of the window's width
-#     that holds the most of the lane's registers): a leaf above the window loses delay stages
-#     ahead of it, and a leaf below it gains BUFx2 stages beside it. The stages are whole,
-#     so a leaf is edited only where the setup slack of the paths that the edit shortens covers
-#     the change and a margin.
+#   - a register of another lane on a leaf that two lanes share moves to a leaf of its own lane;
+#   - each tree node whose leaves are all below their lanes' windows (the span of the window's
+#     width that holds the most of a lane's registers) gains BUFx2 stages ahead of it, one whose
+#     leaves are all above loses stages, and a late leaf with none takes its clock ahead of its
+#     parent. The stages are whole, and a node is edited only where the setup slack of the paths
+#     that the edit shortens covers the change and a margin.
 # The edited clock nets are then timed on their placement estimate (as in the ECO round, which is
 # close for a stage beside its load), hold endpoints that the edits take below 0 ps are repaired,
 # and only the touched nets are routed again, as in the last-repairs stage. With nothing to mend,
@@ -35,8 +36,8 @@ set skew_hold_margin 8.0                 ;# ps, reached by the hold repair
 set skew_fix_setup_margin 3.0            ;# ps, kept by the hold repair
 set skew_route_iterations $route_iterations
 
-# The stage can run in passes, each in a session of its own on the route and extraction of the one
-# before, since a pass cannot judge the leaves under the chains it moves; make runs one.
+# A pass number names the new stages and the reports, so that a second pass can run on the route
+# and extraction of the first in a session of its own; make runs one.
 set pass $::env(ECO_SKEW_PASS)
 set input $::env(ECO_SKEW_IN)
 set input_spef $::env(ECO_SKEW_IN_SPEF)
@@ -345,7 +346,6 @@ proc first_register_under {inst} {
   return ""
 }
 set upsized_far 0
-set moved_loads [dict create]
 foreach inst [$block getInsts] {
   if {![is_stage $inst]} {
     continue
@@ -380,28 +380,12 @@ foreach inst [$block getInsts] {
   incr upsized_far
 }
 puts $skew_report "$upsized_far far stages resized"
-set moved_stages $upsized_far
-
-# A leaf under a moved chain: the chain's load is the leaf driver or one of its ancestors.
-proc under_moved {driver} {
-  set inst [$::block findInst $driver]
-  while {$inst ne ""} {
-    if {[dict exists $::moved_loads [$inst getName]]} {
-      return 1
-    }
-    set inst [parent $inst]
-  }
-  return 0
-}
 
 # LANE BOUNDS AND LEAVES
 set all_leaves [leaves]
 set bounds [dict create]
 set counted [dict create]
 dict for {driver lanes} $all_leaves {
-  if {[under_moved $driver]} {
-    continue
-  }
   dict for {lane values} $lanes {
     if {$lane ne "other"} {
       dict lappend counted $lane {*}$values
@@ -485,12 +469,10 @@ proc leaf_detail {lanes} {
 # of its leaves' ranges (a leaf of registers outside the lanes sets none). Nodes are taken from the
 # root down, and a node whose leaves are all early, or all late, is edited ahead of it by the
 # fewest stages that bring them all into their windows; the leaves below then count the change.
-# A node above a moved chain's load is left alone, since its leaves' arrivals are not known yet.
 set ranges [dict create]
 set offsets [dict create]
 set below [dict create]
 set depth [dict create]
-set blocked [dict create]
 dict for {driver lanes} $all_leaves {
   set low -1000
   set high 1000
@@ -518,17 +500,14 @@ dict for {driver lanes} $all_leaves {
     dict lappend below $node $driver
     dict set depth $node $level
     incr level -1
-    if {[under_moved $driver]} {
-      dict set blocked $node 1
-    }
   }
 }
 
 # SHARED LEAVES
 # A leaf that clocks registers of two lanes whose windows it cannot meet at once keeps the lane
 # with the most registers on it; each register of another lane (at most a few) moves to the
-# nearest leaf that clocks only its own lane, sits within that lane's window, is not under a moved
-# chain and has room under the tree's cluster size, within the distance below.
+# nearest leaf that clocks only its own lane, sits within that lane's window and has room under the
+# tree's cluster size, within the distance below.
 set skew_rehome_registers 4
 set skew_rehome_distance 30.0            ;# um from the register to the leaf driver
 set rehomed 0
@@ -543,7 +522,7 @@ proc leaf_sinks {driver} {
 }
 dict for {driver lanes} $all_leaves {
   lassign [dict get $ranges $driver] low high
-  if {$low <= $high || [under_moved $driver]} {
+  if {$low <= $high} {
     continue
   }
   set counts {}
@@ -570,7 +549,7 @@ dict for {driver lanes} $all_leaves {
     set best ""
     set best_distance 0
     dict for {other other_lanes} $all_leaves {
-      if {$other eq $driver || [dict keys $other_lanes] ne [list $lane] || [under_moved $other]} {
+      if {$other eq $driver || [dict keys $other_lanes] ne [list $lane]} {
         continue
       }
       lassign [dict get $ranges $other] other_low other_high
@@ -642,9 +621,6 @@ set edits [dict create]
 set reparented [dict create]
 set nodes [lsort -integer -stride 2 -index 1 $depth]
 foreach {node level} $nodes {
-  if {[dict exists $blocked $node]} {
-    continue
-  }
   lassign [node_range $node] low high
   if {$low <= 0 && $high >= 0} {
     continue
@@ -722,7 +698,7 @@ foreach {node level} $nodes {
 puts $skew_report "stages added $added, removed $removed at [dict size $edits] nodes; [dict size $reparented] leaves take their clock one level up; leaves out of their window kept as they are: $kept"
 flush $skew_report
 
-if {$moved_stages + $added + $removed + $rehomed + [dict size $reparented] == 0} {
+if {$upsized_far + $added + $removed + $rehomed + [dict size $reparented] == 0} {
   puts $skew_report "nothing to mend: the database and its extraction are copied unchanged"
   close $skew_report
   puts "eco_skew: [exec cat $reports/eco_skew_$pass.txt]"
