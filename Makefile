@@ -163,7 +163,7 @@ $(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
 # far are recorded in runs/eco-skew.rst. With nothing to mend it copies its database and
 # extraction, and the copy is touched.
 $(BUILD)/stamps/eco_skew.hash: $(BUILD)/5_eco_vt.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_skew.tcl flow/eco_fix_reroute.txt flow/eco_clock_estimate.tcl flow/spef_merge.py $(ROUTE_INPUTS),$(VARIANT))
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_skew.tcl flow/eco_fix_reroute.txt flow/eco_skew_reroute.txt flow/eco_clock_estimate.tcl flow/spef_merge.py $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_skew.odb: $(BUILD)/stamps/eco_skew.hash
 	ECO_SKEW_PASS=1 ECO_SKEW_IN=$(BUILD)/5_eco_vt.odb ECO_SKEW_IN_SPEF=$(BUILD)/5_eco.spef ECO_SKEW_OUT=$(BUILD)/5_eco_skew \

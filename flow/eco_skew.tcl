@@ -953,26 +953,29 @@ foreach inst [$block getInsts] {
   }
 }
 # The nets listed for this revision in flow/eco_fix_reroute.txt (the last-repairs stage's list)
-# lose their wires too: on revision B the router stops with DRT-1231 at rec_data[15]$_DFF_P_/SE
-# while that pin's kept wires stand (runs 1 and 2 of this stage, and the last-repairs stage's
-# first runs).
+# and flow/eco_skew_reroute.txt lose their wires too: the router stops with DRT-1231 at
+# rec_data[15]$_DFF_P_/SE on revision B (runs 1 and 2 of this stage, and the last-repairs
+# stage's first runs) and at gen_lane[2].u_lane.u_setup.product[38]$_DFF_P_/D on the base while
+# those pins' kept wires stand.
 set reroute {}
-set file [open flow/eco_fix_reroute.txt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+(\S+)\s+\S} $line -> variant name]} {
-    error "eco_skew: unread line of flow/eco_fix_reroute.txt: '$line'"
-  }
-  if {$variant eq $::env(VARIANT)} {
-    if {[$block findNet $name] eq "NULL"} {
-      error "eco_skew: net $name of flow/eco_fix_reroute.txt not found"
+foreach list {flow/eco_fix_reroute.txt flow/eco_skew_reroute.txt} {
+  set file [open $list]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
     }
-    lappend reroute $name
+    if {![regexp {^(\S+)\s+(\S+)\s+\S} $line -> variant name]} {
+      error "eco_skew: unread line of $list: '$line'"
+    }
+    if {$variant eq $::env(VARIANT)} {
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco_skew: net $name of $list not found"
+      }
+      lappend reroute $name
+    }
   }
+  close $file
 }
-close $file
 set redo {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
