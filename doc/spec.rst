@@ -178,7 +178,13 @@ subtrees and split leaves that sit one or two cells further. Delaying early
 leaves on the placement estimate does not survive routing, so the flow keeps
 the leaf balance (flow/clock_balance.tcl) with no rounds, and the ECO stage
 repairs the skew on extracted parasitics instead (flow/clock_skew_eco.tcl):
-stronger buffers for late leaves and BUFx2 stages ahead of early ones.
+stronger buffers for late leaves and BUFx2 stages ahead of early ones. Its
+slew repair then moves split leaf drivers to the centre of their registers
+and leaves those stages behind, so in lane 0 of both revisions a BUFx2 drives
+a 22 to 50 um wire and its leaf arrives 50 to 60 ps late. A clock skew stage
+after the ECO round (flow/eco_skew.tcl, outside the chain to the final
+database so far) gives such stages a stronger buffer and rebalances the
+leaves on extracted wires (runs/eco-skew.rst).
 
 The SRAM clock pins are taken off before the tree is built, because the
 builder would otherwise put the SRAMs on a macro tree of their own, far from

@@ -37,8 +37,13 @@ the bench alone catches 27 of 30 and 18 of 20 mutants against bars of 85% and
 
 Open: skew within a lane, an own check of the plan (30 ps), misses on lanes 0
 and 2 of the base and on every lane at SS in revision B (signoff/pending and
-Status below). It is not a sign-off item. A clean-checkout `make signoff` of
-both revisions has not been timed as one run (see Running it).
+Status below). It is not a sign-off item. Its main cause on both revisions
+is now known (delay stages left behind when the ECO round's slew repair moves
+a leaf driver), and a clock skew stage outside the sign-off chain (`make
+eco-skew`, run `eco-skew`) brings revision B's lane 0 from 112.8 to 53.2 ps
+at SS on its own database; that database has not been signed off. A
+clean-checkout `make signoff` of both revisions has not been timed as one run
+(see Running it).
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
 changed since). From here an RTL change needs a reason from a report, a
@@ -74,7 +79,7 @@ figures).
 | Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3066 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
 | Clock-pin slew at TT | at most 60 ps | 47.1 ps worst, passes | 51.2 ps worst, passes | signoff `clocks` |
 | Port-register skew | 5% of the period or 30 ps | 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), passes | 55.0 ps clk_core, 16.8 ps clk_fabric at SS, passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open | 112.8 / 35.8 / 31.4 ps SS, 81.9 / 26.6 / 23.3 TT, 65.8 / 22.9 / 19.0 FF; open | own `check_clocks.tcl` |
+| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open. Clock skew stage (run `eco-skew`): its first base run stopped in detailed route with DRT-1231 | 112.8 / 35.8 / 31.4 ps SS, 81.9 / 26.6 / 23.3 TT, 65.8 / 22.9 / 19.0 FF; open. Clock skew stage, not signed off (run `eco-skew`): 53.2 / 32.3 / 26.6 SS, 37.3 / 23.6 / 19.9 TT, 30.4 / 21.0 / 16.9 FF | own `check_clocks.tcl` |
 | SRAM clock lead at FF | at least 50 ps | 72.0 ps least (front end), passes | 68.5 ps least (front end), passes | own `check_clocks.tcl` |
 | Clock insertion, clk_core | about 300 ps | 406.3 ps mean at SS (349.5 to 452.4), 295.3 at TT | 426.2 ps mean at SS (361.7 to 519.3), 307.7 at TT | own `check_clocks.tcl` |
 | Static IR drop | 2% per rail | 1.3399% VDD, 1.2807% VSS on the 5.4 um mesh | 1.124% VDD, 1.3406% VSS | signoff `ir` |
@@ -131,6 +136,14 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   changes. Revision B starts from the base netlist. Each full detailed route
   takes one and a half to two and a half hours on eight threads and 30 to
   39 GB.
+- Clock skew stage: `make eco-skew VARIANT=...` runs flow/eco_skew.tcl on the
+  threshold-swapped database and its extraction, outside the chain to the
+  final database: it gives a far delay stage a stronger buffer, moves
+  registers off leaves shared by two lanes, adds or removes BUFx2 stages
+  ahead of tree nodes whose leaves are all early or all late (where setup
+  allows), repairs the hold misses this makes and routes the touched nets
+  again (runs/eco-skew.rst). It writes build/VARIANT/5_eco_skew.odb and its
+  extraction.
 - Last repairs: `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the
   threshold-swapped database. It finds hold below 0 ps, slew over the limit
   and register clock-pin slew over 60 ps at TT on the ECO round's
@@ -270,24 +283,31 @@ Open (each item stands in signoff/pending):
 
 - Skew within a lane (own check), run `eco-cross`: 52.4 / 27.1 / 32.6 ps
   at SS against 30; lane 1 passes at every corner, lane 2 is 2.6 ps over at
-  SS. Lane 0's latest registers are the six that the clock-pin slew repair
-  moves to a leaf of their own, about 25 ps later at SS than that repair
-  estimated; without them lane 0 still spreads 53.2 ps at SS in a timing
-  session on the same database, so more than one leaf binds it. The skew
-  repair can only delay leaves, and it judges its edits on estimated wires.
-  This check is the plan's, not a sign-off item, and it does not stop
-  SIGNOFF PASS. Three kinds of attempt are recorded: leaf balance and scan
-  order at the clock tree (runs/base-closure.rst), the ECO stage's skew
-  repair on extracted wires (runs/base-skew-eco.rst, runs/base-eco-route.rst)
-  and its second pass on estimated wires (runs/base-eco-estimate.rst); lane 0
-  at SS went from 69.9 ps (run `first-route`) to 52.4 ps. Revision B (run
-  `revb-signoff`) reads 112.8 / 35.8 / 31.4 ps at SS, 81.9 / 26.6 / 23.3 at
-  TT and 65.8 / 22.9 / 19.0 at FF, with lane 0's registers around the corner
-  where the second particle buffer meets lane 0's bank. The ECO round's
-  skew repair had estimated lane 0 at 54.6 ps at SS after its second pass,
-  with its edited clock nets on estimated wires
-  (build/revb/reports/eco_clock_skew.txt of run `revb-eco`), so on revision
-  B that estimate misses the routed figure by about 58 ps. No attempt of
-  its own was made on revision B after the route.
+  SS. Revision B (run `revb-signoff`) reads 112.8 / 35.8 / 31.4 ps at SS,
+  81.9 / 26.6 / 23.3 at TT and 65.8 / 22.9 / 19.0 at FF. This check is the
+  plan's, not a sign-off item, and it does not stop SIGNOFF PASS. Cause
+  (runs/eco-skew.rst): the ECO round's skew repair puts BUFx2 delay stages
+  where a leaf driver stands, and its slew repair then moves the driver to the
+  centre of its registers, so the stage drives the long wire (eight such
+  stages on revision B, 41 to 50 um, and four on the base, 22 to 48 um, all
+  in lane 0); the ECO round timed those nets on placement estimates that read
+  a third of their routed capacitance. Earlier attempts on the base: leaf
+  balance and scan order at the clock tree (runs/base-closure.rst), the ECO
+  stage's skew repair on extracted wires (runs/base-skew-eco.rst,
+  runs/base-eco-route.rst) and its second pass on estimated wires
+  (runs/base-eco-estimate.rst). The clock skew stage (run `eco-skew`, five
+  runs on revision B) gives the far stages a stronger buffer and rebalances
+  the leaves on extracted wires; on revision B's database it reads 53.2 /
+  32.3 / 26.6 ps at SS, 37.3 / 23.6 / 19.9 at TT and 30.4 / 21.0 / 16.9 at FF,
+  with setup +7.0 ps and hold +1.4 ps least on its own extraction. On the base its first run stopped in
+  detailed route with DRT-1231 at an untouched register pin; the four nets of
+  that register are now routed again with the edits
+  (flow/eco_skew_reroute.txt).
+  It stands outside the chain to the final database: putting it in means the
+  last-repairs stage, fill and a whole sign-off run again on both revisions,
+  which did not fit in this session. Lane 0 stays over 30 ps at SS after it:
+  its latest leaves are stages that it added at the corner, which came out
+  later once routed than their estimates, and its earliest are three lane-0
+  registers on a leaf of lane 1 with no lane-0 leaf within 30 um.
 - A clean-checkout run of `make signoff` for both revisions has not been
   timed as one command (see Running it).
