@@ -79,7 +79,7 @@ figures).
 | Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3066 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
 | Clock-pin slew at TT | at most 60 ps | 47.1 ps worst, passes | 51.2 ps worst, passes | signoff `clocks` |
 | Port-register skew | 5% of the period or 30 ps | 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), passes | 55.0 ps clk_core, 16.8 ps clk_fabric at SS, passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open. Clock skew stage (run `eco-skew`): its first base run stopped in detailed route with DRT-1231 | 112.8 / 35.8 / 31.4 ps SS, 81.9 / 26.6 / 23.3 TT, 65.8 / 22.9 / 19.0 FF; open. Clock skew stage, not signed off (run `eco-skew`): 53.2 / 32.3 / 26.6 SS, 37.3 / 23.6 / 19.9 TT, 30.4 / 21.0 / 16.9 FF | own `check_clocks.tcl` |
+| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open. Clock skew stage, not signed off (run `eco-skew`): 25.7 / 25.0 / 29.2 SS, 19.8 / 21.4 / 22.4 TT, 18.6 / 19.8 / 18.6 FF, meets it | 112.8 / 35.8 / 31.4 ps SS, 81.9 / 26.6 / 23.3 TT, 65.8 / 22.9 / 19.0 FF; open. Clock skew stage, not signed off (run `eco-skew`): 53.2 / 32.3 / 26.6 SS, 37.3 / 23.6 / 19.9 TT, 30.4 / 21.0 / 16.9 FF | own `check_clocks.tcl` |
 | SRAM clock lead at FF | at least 50 ps | 72.0 ps least (front end), passes | 68.5 ps least (front end), passes | own `check_clocks.tcl` |
 | Clock insertion, clk_core | about 300 ps | 406.3 ps mean at SS (349.5 to 452.4), 295.3 at TT | 426.2 ps mean at SS (361.7 to 519.3), 307.7 at TT | own `check_clocks.tcl` |
 | Static IR drop | 2% per rail | 1.3399% VDD, 1.2807% VSS on the 5.4 um mesh | 1.124% VDD, 1.3406% VSS | signoff `ir` |
@@ -299,10 +299,11 @@ Open (each item stands in signoff/pending):
   runs on revision B) gives the far stages a stronger buffer and rebalances
   the leaves on extracted wires; on revision B's database it reads 53.2 /
   32.3 / 26.6 ps at SS, 37.3 / 23.6 / 19.9 at TT and 30.4 / 21.0 / 16.9 at FF,
-  with setup +7.0 ps and hold +1.4 ps least on its own extraction. On the base its first run stopped in
-  detailed route with DRT-1231 at an untouched register pin; the four nets of
-  that register are now routed again with the edits
-  (flow/eco_skew_reroute.txt).
+  with setup +7.0 ps and hold +1.4 ps least on its own extraction. On the base (second run, after its first
+  stopped with DRT-1231 at an untouched register pin) it reads 25.7 / 25.0 /
+  29.2 ps at SS, 19.8 / 21.4 / 22.4 at TT and 18.6 / 19.8 / 18.6 at FF, so the
+  base meets the target on that database, with setup +1.6 ps at SS and hold
+  +5.5 ps at FF on its own extraction.
   It stands outside the chain to the final database: putting it in means the
   last-repairs stage, fill and a whole sign-off run again on both revisions,
   which did not fit in this session. Lane 0 stays over 30 ps at SS after it:
