@@ -147,3 +147,35 @@ routed 1,082 nets again; the router stopped ten minutes in with DRT-1231 (no acc
 that register (D, QN, SE and SI) are now listed in flow/eco_skew_reroute.txt, which the stage
 reads besides the last-repairs stage's list (commit e37fa54; revision B has no row in it).
 
+The second run (``make eco-skew VARIANT=base`` at commit e37fa54) made the same edits, routed
+1,086 nets again with those four (22.8 minutes of detailed route, 34.8 GB peak) and ended with 0
+router markers and every net routed:
+
+::
+
+   before SS setup_ps 3.4 hold_ps 27.1 TT setup_ps 219.0 hold_ps 15.6 FF setup_ps 300.7 hold_ps 7.6
+   after  SS setup_ps 1.6 hold_ps 20.8 TT setup_ps 218.8 hold_ps 11.8 FF setup_ps 299.6 hold_ps 5.5
+
+The own clock check on that database (``make own-checks VARIANT=base
+DB=build/base/5_eco_skew.odb``, every net routed):
+
+=================  ==========================  ==========================
+Skew within lane   run ``eco-cross``            eco-skew (5_eco_skew.odb)
+=================  ==========================  ==========================
+SS, lanes 0/1/2    52.4 / 27.1 / 32.6 ps       25.7 / 25.0 / 29.2 ps
+TT                 34.9 / 24.2 / 24.9 ps       19.8 / 21.4 / 22.4 ps
+FF                 26.5 / 22.7 / 20.6 ps       18.6 / 19.8 / 18.6 ps
+=================  ==========================  ==========================
+
+Every lane passes at every corner, and the SRAM lead at FF is 76.0 ps least (front end). On both
+revisions the threshold check of these runs fails on three SLVT buffers on SRAM clock branches,
+which the final stage swaps to LVT, and revision B's pin check had no base database of the same
+stage to compare with; neither applies before the final stage.
+
+Next
+----
+
+Putting the stage into the chain (the last-repairs stage reading its database and extraction)
+means the last repairs, fill and a whole sign-off run again on both revisions; setup on the base
+stands at +1.6 ps on the stage's extraction. Until then the signed-off final databases stay as
+they are, and lane skew stays in signoff/pending.

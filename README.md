@@ -41,7 +41,8 @@ Status below). It is not a sign-off item. Its main cause on both revisions
 is now known (delay stages left behind when the ECO round's slew repair moves
 a leaf driver), and a clock skew stage outside the sign-off chain (`make
 eco-skew`, run `eco-skew`) brings revision B's lane 0 from 112.8 to 53.2 ps
-at SS on its own database; that database has not been signed off. A
+at SS and meets 30 ps on every lane of the base (29.2 ps worst) on their own
+databases; those databases have not been signed off. A
 clean-checkout `make signoff` of both revisions has not been timed as one run
 (see Running it).
 
@@ -306,7 +307,7 @@ Open (each item stands in signoff/pending):
   +5.5 ps at FF on its own extraction.
   It stands outside the chain to the final database: putting it in means the
   last-repairs stage, fill and a whole sign-off run again on both revisions,
-  which did not fit in this session. Lane 0 stays over 30 ps at SS after it:
+  which did not fit in this session. On revision B lane 0 stays over 30 ps at SS after it:
   its latest leaves are stages that it added at the corner, which came out
   later once routed than their estimates, and its earliest are three lane-0
   registers on a leaf of lane 1 with no lane-0 leaf within 30 um.
