@@ -159,9 +159,8 @@ $(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
 	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_eco_vt.log | (grep -E '^eco_vt|^swap|Error' || true)
 
 # Clock skew within each lane, on the extracted wires of the ECO round, with only the touched nets
-# routed again (flow/eco_skew.tcl). It stands outside the chain to the final database: its runs so
-# far are recorded in runs/eco-skew.rst. With nothing to mend it copies its database and
-# extraction, and the copy is touched.
+# routed again (flow/eco_skew.tcl); its runs are recorded in runs/eco-skew.rst. With nothing to
+# mend it copies its database and extraction, and the copy is touched.
 $(BUILD)/stamps/eco_skew.hash: $(BUILD)/5_eco_vt.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_skew.tcl flow/eco_fix_reroute.txt flow/eco_skew_reroute.txt flow/eco_clock_estimate.tcl flow/spef_merge.py $(ROUTE_INPUTS),$(VARIANT))
 
@@ -171,10 +170,11 @@ $(BUILD)/5_eco_skew.odb: $(BUILD)/stamps/eco_skew.hash
 	touch $@
 
 # Last repairs on the extracted wires of the ECO round (hold, slew, clock-pin slew, listed nets),
-# with only the touched nets routed again. With nothing to mend it copies its input, and the copy
-# keeps its input's date, so it is touched. Its database is the input of the final stage.
-$(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_vt.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
+# with only the touched nets routed again, on the clock skew stage's database and extraction. With
+# nothing to mend it copies its input, and the copy keeps its input's date, so it is touched. Its
+# database is the input of the final stage.
+$(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_skew.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco_vt.odb $(BUILD)/5_eco_skew.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
 	openroad -threads 8 -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)

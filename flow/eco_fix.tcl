@@ -11,9 +11,11 @@ source flow/settings_route.tcl
 #   - slew over the specification's 60 ps at a register clock pin at TT: a clock buffer halfway
 #     between the leaf driver and its registers, which then drives them all;
 #   - a spacing marker that the router did not count: the nets listed for this revision in
-#     flow/eco_fix_reroute.txt lose their wires and are routed again.
-# With nothing to mend the routed database is copied unchanged, so a revision that passed keeps
-# the database it was signed off on.
+#     flow/eco_fix_reroute.txt lose their wires and are routed again, unless the clock skew stage
+#     before this one has routed them again already (it reads the same list, and it routes only
+#     when it edits; its database then differs from the one it read).
+# It reads the clock skew stage's database and extraction. With nothing to mend that database is
+# copied unchanged.
 
 set fix_hold_margin 8.0                  ;# ps, reached at every corner by the hold repair
 set fix_setup_margin 3.0                 ;# ps, kept by the hold repair
@@ -28,7 +30,7 @@ set fix_slew_buffer BUFx4_ASAP7_75t_L
 set fix_route_iterations $route_iterations
 set fix_clock_buffer BUFx12_ASAP7_75t_L
 
-read_db $build/5_eco_vt.odb
+read_db $build/5_eco_skew.odb
 set lib_corners {SS TT FF}
 source flow/corners.tcl
 set_dont_use $dont_use
@@ -37,9 +39,10 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The threshold swaps after the ECO round keep every wire, so its extraction still holds.
+# The clock skew stage writes the extraction of its own route, or a copy of the ECO round's when
+# it edits nothing (the threshold swaps between them keep every wire).
 foreach corner $lib_corners {
-  read_spef -corner $corner $build/5_eco.spef
+  read_spef -corner $corner $build/5_eco_skew.spef
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -174,7 +177,16 @@ proc report_findings {file label found} {
   }
 }
 
+# The clock skew stage copies its input when it edits nothing; otherwise it has routed the listed
+# nets again with its own edits.
+foreach name {5_eco_vt.odb 5_eco_skew.odb} {
+  if {![file exists $build/$name]} {
+    error "eco_fix: $build/$name not found"
+  }
+}
+set skew_routed [expr {[catch {exec cmp -s $build/5_eco_vt.odb $build/5_eco_skew.odb}] != 0}]
 set reroute {}
+set listed 0
 set file [open flow/eco_fix_reroute.txt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*(#|$)} $line]} {
@@ -187,12 +199,16 @@ foreach line [split [read $file] "\n"] {
     if {[$block findNet $name] eq "NULL"} {
       error "eco_fix: net $name of flow/eco_fix_reroute.txt not found"
     }
-    lappend reroute $name
+    incr listed
+    if {!$skew_routed} {
+      lappend reroute $name
+    }
   }
 }
 close $file
 
 set fix_report [open $reports/eco_fix.txt w]
+puts $fix_report "input build/$::env(VARIANT)/5_eco_skew.odb; listed nets $listed, [expr {$skew_routed ? {routed again by the clock skew stage} : {to route again here}}]"
 puts $fix_report [slack_line before]
 set found [findings]
 report_findings $fix_report found $found
@@ -202,7 +218,8 @@ if {[dict size $hold_found] + [dict size $slew_found] + [dict size $clock_found]
   puts $fix_report "nothing to mend: the routed database is copied unchanged"
   close $fix_report
   puts "eco_fix: [exec cat $reports/eco_fix.txt]"
-  file copy -force $build/5_eco_vt.odb $build/5_eco_fix.odb
+  file copy -force $build/5_eco_skew.odb $build/5_eco_fix.odb
+  file copy -force $build/5_eco_skew.spef $build/5_eco_fix.spef
   exit
 }
 
