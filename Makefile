@@ -234,12 +234,14 @@ include flow/views.mk
 # views. It takes hours, so it stays out of CI. Every step runs, and the target fails if any of
 # them failed.
 SIGNOFF_CONFIG := $(if $(filter revb,$(VARIANT)),signoff/fmm_engine_revb.toml,signoff/fmm_engine.toml)
+# Cores for the sign-off command (its -j), so that both revisions' runs fit beside each other.
+SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final VARIANT=$(VARIANT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(VARIANT) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/$(VARIANT) \
 	  2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) scan-sim VARIANT=$(VARIANT) || status=1; \
@@ -253,7 +255,7 @@ signoff:
 .PHONY: release
 release:
 	$(MAKE) final VARIANT=$(VARIANT)
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/$(VARIANT)-release \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(VARIANT)-release \
 	  2>&1 | tee $(BUILD)/logs/release.log
 
 # CI
