@@ -15,7 +15,9 @@ source flow/settings_route.tcl
 # This stage mends it on the extracted wires of the database it reads:
 #   - a delay stage whose one load is farther than the reach below takes a stronger buffer, so
 #     that the long wire has a driver fit for it;
-#   - a register of another lane on a leaf that two lanes share moves to a leaf of its own lane;
+#   - a register of another lane on a leaf that two lanes share moves to a leaf of its own lane
+#     that carries the same clock source (the same clock gate, or the ungated root); every
+#     register's source is compared before and after the edits, and a change stops the stage;
 #   - each tree node whose leaves are all below their lanes' windows (the span of the window's
 #     width that holds the most of a lane's registers) gains BUFx2 stages ahead of it, one whose
 #     leaves are all above loses stages, and a late leaf with none takes its clock ahead of its
@@ -224,6 +226,61 @@ proc stages_ahead {inst} {
   return $chain
 }
 
+# CLOCK GATING
+# The cell whose edge a clock net carries: up from the net's driver through buffers and
+# inverters, the first other cell (a clock gate) or, at the top, the root net, with the count of
+# inverters on the way. A register may move only between leaves of the same source, since a leaf
+# behind another gate stops its clock whenever that gate's enable is low. Every register's source
+# is taken before the edits and compared after them (see below).
+proc clock_source {net} {
+  set inverters 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list net [$net getName] $inverters]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      incr inverters
+    } elseif {![regexp {^BUF} $master]} {
+      return [list cell [$inst getName] $inverters]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list undriven [$inst getName] $inverters]
+    }
+  }
+}
+
+proc register_sources {} {
+  set result [dict create]
+  foreach inst [$::block getInsts] {
+    if {[is_register $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      dict set result [$inst getName] [expr {$net eq "NULL" ? "none" : [clock_source $net]}]
+    }
+  }
+  return $result
+}
+
+# Stops the stage if any register's clock source differs from the one taken before the edits.
+proc check_sources {label} {
+  set changed 0
+  set after [register_sources]
+  dict for {name source} $::sources_before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $source} {
+      puts $::skew_report "  clock source changed: $name from {$source} to {[expr {[dict exists $after $name] ? [dict get $after $name] : {no register}}]}"
+      incr changed
+    }
+  }
+  puts $::skew_report "clock sources $label: [dict size $after] registers, $changed changed"
+  flush $::skew_report
+  if {$changed || [dict size $after] != [dict size $::sources_before]} {
+    error "eco_skew: $changed registers' clock sources changed $label, see the report"
+  }
+}
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -274,6 +331,9 @@ foreach net [$block getNets] {
 # (three from a delay stage to its leaf driver, four from a hold buffer) stayed without wires.
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
+
+# Every register's clock source before the edits, for check_sources.
+set sources_before [register_sources]
 
 # SETUP SLACK OF THE PATHS AN EDIT SHORTENS
 # Delaying a leaf shortens the paths its registers launch; speeding it up shortens the paths they
@@ -555,7 +615,8 @@ dict for {driver lanes} $all_leaves {
       lassign [dict get $ranges $other] other_low other_high
       set other_inst [$block findInst $other]
       if {$other_low > 0 || $other_high < 0 || ![string match BUF* [[$other_inst getMaster] getName]]
-          || [leaf_sinks $other] >= $cts_cluster_size} {
+          || [leaf_sinks $other] >= $cts_cluster_size
+          || [clock_source [[clock_output $other_inst] getNet]] ne [clock_source [[$inst findITerm CLK] getNet]]} {
         continue
       }
       set d [distance $inst $other_inst]
@@ -565,7 +626,7 @@ dict for {driver lanes} $all_leaves {
       }
     }
     if {$best eq ""} {
-      puts $skew_report [format "  leaf %s: no leaf of %s within %.0f um for %s" $driver $lane $skew_rehome_distance [$inst getName]]
+      puts $skew_report [format "  leaf %s: no leaf of %s behind the same clock source within %.0f um for %s" $driver $lane $skew_rehome_distance [$inst getName]]
       set done 0
       continue
     }
@@ -696,6 +757,7 @@ foreach {node level} $nodes {
   puts $skew_report [format "  node %s%s: %+d stages, setup slack %.1f ps" $node [node_detail $node] $count $slack]
 }
 puts $skew_report "stages added $added, removed $removed at [dict size $edits] nodes; [dict size $reparented] leaves take their clock one level up; leaves out of their window kept as they are: $kept"
+check_sources "after the clock edits"
 flush $skew_report
 
 if {$upsized_far + $added + $removed + $rehomed + [dict size $reparented] == 0} {
@@ -1002,6 +1064,8 @@ foreach net [$block getNets] {
 }
 puts $skew_report "changed_cells $changed_insts cells_beside [dict size $beside] listed_nets [llength $reroute] nets_routed_again [llength $redo]"
 flush $skew_report
+check_sources "before the route"
+
 # ECO_SKEW_STOP=1 ends the stage here, to judge the edits without the route; nothing is written.
 if {[info exists ::env(ECO_SKEW_STOP)] && $::env(ECO_SKEW_STOP) eq "1"} {
   close $skew_report
