@@ -182,9 +182,12 @@ stronger buffers for late leaves and BUFx2 stages ahead of early ones. Its
 slew repair then moves split leaf drivers to the centre of their registers
 and leaves those stages behind, so in lane 0 of both revisions a BUFx2 drives
 a 22 to 50 um wire and its leaf arrives 50 to 60 ps late. A clock skew stage
-after the ECO round (flow/eco_skew.tcl, outside the chain to the final
-database so far) gives such stages a stronger buffer and rebalances the
-leaves on extracted wires (runs/eco-skew.rst).
+after the ECO round (flow/eco_skew.tcl, ahead of the last repairs in the
+chain to the final database) gives such stages a stronger buffer and
+rebalances the leaves on extracted wires (runs/eco-skew.rst). It moves a
+register to another leaf only where that leaf carries the same clock source
+(the same clock gate, or the ungated root), and it stops if any register's
+clock source differs after its edits.
 
 The SRAM clock pins are taken off before the tree is built, because the
 builder would otherwise put the SRAMs on a macro tree of their own, far from

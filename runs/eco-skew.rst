@@ -51,8 +51,9 @@ extraction, and makes its edits on the extracted wires:
   of the cells beside new or moved cells and the nets listed in flow/eco_fix_reroute.txt are
   routed again. A net left without a wire, a router marker or setup below 0 ps stops it.
 
-The stage stands outside the chain to the final database: the last-repairs stage still reads the
-threshold-swapped database, and the signed-off final databases are unchanged.
+In the runs below the stage stood outside the chain to the final database: the last-repairs stage
+still read the threshold-swapped database, and the signed-off final databases did not change.
+Section "In the chain" records the change.
 
 Runs
 ----
@@ -172,10 +173,61 @@ revisions the threshold check of these runs fails on three SLVT buffers on SRAM 
 which the final stage swaps to LVT, and revision B's pin check had no base database of the same
 stage to compare with; neither applies before the final stage.
 
-Next
-----
+In the chain
+------------
 
-Putting the stage into the chain (the last-repairs stage reading its database and extraction)
-means the last repairs, fill and a whole sign-off run again on both revisions; setup on the base
-stands at +1.6 ps on the stage's extraction. Until then the signed-off final databases stay as
-they are, and lane skew stays in signoff/pending.
+From commit 65dcc36 the last-repairs stage reads the clock skew stage's database and extraction, so
+the final database carries the stage's edits; the nets of flow/eco_fix_reroute.txt are routed
+again by the last-repairs stage only when the skew stage copied its input unchanged (otherwise
+the skew stage has already routed them).
+
+First chained databases (commits 65dcc36 and ac49e01), not signed off:
+
+- Base: the skew stage's inputs had not changed, so its database of the second base run stood;
+  the last-repairs stage found nothing and copied it, and the own clock check on the final
+  database read the same 25.7 / 25.0 / 29.2 ps at SS. ``make signoff VARIANT=base`` ran beside
+  revision B's detailed route, and the sign-off command was stopped by the kernel's
+  out-of-memory killer (its score had been raised so that the route would survive); it was then
+  run alone (``signoff run signoff/fmm_engine.toml -j 7 --record``).
+- Revision B: the skew stage, run again for its changed inputs, wrote the same figures as run 5;
+  the last-repairs stage then mended one slow pin (``_143192_/A``, 350.7 ps against 320 at SS)
+  and one clock leaf (``clknet_3_7_0_clk_fabric_regs``, six clock pins at 60.6 to 62.3 ps at TT)
+  with a BUFx4 and a BUFx12, and routed 33 nets again with 0 router markers in three iterations
+  (20 minutes, 32.3 GB peak).
+
+The sign-off runs on both failed ``equiv``: 14 of 11,742 registers' next states differed from the
+synthesized netlist, and ``power`` and ``ir`` could not run because the workload bench failed on
+the final netlist (65 records unsent after 60,000 cycles). Both runs were stopped. The 14
+registers were exactly the 14 that the stage had moved off shared leaves in each revision: every
+one had moved from a leaf of the ungated root onto a leaf behind a clock gate of its own lane (a
+result, pair, accumulator, operand or particle gate), so its clock stopped whenever that gate's
+enable was low. The stage's earlier runs had been judged by the own clock check alone, which
+reads arrivals and not function, so none of them showed it.
+
+The stage now moves a register only to a leaf that carries the same clock source (found by
+walking up through buffers and inverters to the first other cell, or to the root net, with the
+count of inverters), and it takes every register's clock source before its edits and compares it
+after them and again before the route; any difference stops the stage (commit aad04fe). The
+check was seen to fail on a copy of the stage without the new condition (base, a dry run with
+``ECO_SKEW_STOP=1``): it stopped with 14 registers' sources changed, for example
+``gen_lane[0].u_lane.done_valid`` from ``{net clk_core 0}`` to ``{cell
+gen_lane[0].u_lane.gen_result[0].u_result_gate.u_icg 0}``.
+
+Base at commit aad04fe (``make eco-fix VARIANT=base``): the four far stages took BUFx6f; 4
+registers moved (lane 1's ``gen_bank[2].address_q[4,6,7]`` and ``gen_bank[3].hold[0]``, from
+``clkbuf_leaf_73`` to ``clkbuf_leaf_100``, both on the ungated root) and 10 found no leaf of their
+lane behind the same source within 30 um; 33 stages were added and 7 removed at 40 nodes; 0
+clock sources changed; the route ended with 0 router markers and every net routed. The
+last-repairs stage found nothing and copied the database.
+
+::
+
+   after SS setup_ps 2.7 hold_ps 22.1 TT setup_ps 218.6 hold_ps 10.3 FF setup_ps 299.0 hold_ps 3.4
+
+Revision B at commit aad04fe (``make eco-fix VARIANT=revb``): the eight far stages took stronger
+buffers; no register found a leaf of its lane behind the same source within 30 um, so none moved
+(17 candidates); 40 stages were added and 21 removed at 50 nodes, and four late leaves take their
+clock one level up; 0 clock sources changed.
+
+Both rebuilt databases, their sign-off runs and own checks are recorded in runs/skew-chain.rst
+(runs ``skew-chain`` and ``revb-skew-chain``).

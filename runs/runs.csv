@@ -39,3 +39,5 @@ base-release-2,base,3,release,81616,95302,50.00,3.4,0.0,7.6,0,0,12499,19.91,rele
 revb-release,revb,3,release,81616,93739,54.99,5.6,0.0,1.2,0,0,12363,19.86,release-1.0.rst
 eco-skew,revb,3,eco-skew (run 5; outside the sign-off chain),81616,93769,54.99,7.0,0.0,1.4,,0 (router; runs 1 and 2 DRT-1231; run 3 7 nets without wires),,19.86,eco-skew.rst
 eco-skew,base,3,eco-skew (run 2; outside the sign-off chain),81616,,50.00,1.6,0.0,5.5,,0 (router; run 1 DRT-1231),,,eco-skew.rst
+skew-chain,base,3,final,81616,95329,50.00,2.7,0.0,3.4,0,0,12501,19.91,skew-chain.rst
+revb-skew-chain,revb,3,final,81616,93756,54.99,10.0,0.0,2.0,0,0,12364,19.86,skew-chain.rst

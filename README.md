@@ -10,41 +10,46 @@ ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines from one frozen netlist: the base revision and revision B (a north
 edge 7.92 um lower, at 55% starting utilization).
 
-<img src="runs/base_routed.png" width="420" alt="Base revision, final database of run eco-cross"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-signoff">
+<img src="runs/base_routed.png" width="420" alt="Base revision, final database of run skew-chain"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain">
 
-Base revision (left, run `eco-cross`) and revision B (right, run
-`revb-signoff`): cells and SRAMs of each final database.
+Base revision (left, run `skew-chain`) and revision B (right, run
+`revb-skew-chain`): cells and SRAMs of each final database (drawn by the
+final stage, flow/picture.py).
 
-Both revisions are **signed off**: the whole sign-off run on each final
-database ends in SIGNOFF PASS.
+Revision B is **signed off** on its final database with the clock skew
+stage in the chain. The base revision's new final database is **not signed
+off**: its whole sign-off run passed every item but `rtl`.
 
-- Base revision: run `eco-cross` (runs/base-eco-cross.rst: `make final` at
-  commit 1d934a7, sign-off run recorded in commit 25e8b17), 28 checks passed;
-  setup +3.391 ps at SS, hold +7.645 ps at FF. Release run `base-release`
-  (runs/base-release.rst) on the same database: SIGNOFF PASS, 29 passed.
-- Revision B: run `revb-signoff` (runs/revb-signoff.rst: `make signoff
-  VARIANT=revb` at commit a59ccdb, sign-off run recorded in commit a9f0aab),
-  29 checks passed; setup +5.607 ps at SS, hold +1.210 ps at SS. Its final
-  database comes from the last-repairs stage (run `revb-fix`, run 6,
-  runs/revb-fix.rst), which mended the hold, slew, clock-pin slew and
-  spacing items that the ECO round of run `revb-eco` had left.
+- Base revision: run `skew-chain` (runs/skew-chain.rst): `make final
+  VARIANT=base` and `signoff run --record` at commit aad04fe: SIGNOFF FAIL,
+  27 passed, failed `rtl` (the register match of the final netlist against
+  the RTL left 94 registers without a partner and 1,089 points unproved);
+  `equiv`, which proves the final netlist against the synthesized netlist,
+  passed in the same run, and so did the gate-level bench. Setup +2.7 ps at
+  SS, hold +3.4 ps at FF. An `--only rtl` run on the same database
+  afterwards, on an otherwise idle machine, passed `rtl` (829 s); a whole
+  run has not been repeated. The base was last signed off in run
+  `eco-cross` (runs/base-eco-cross.rst), on the final database without the
+  clock skew stage, which `make final` no longer builds.
+- Revision B: run `revb-skew-chain` (runs/skew-chain.rst): `make final
+  VARIANT=revb` and the steps of `make signoff VARIANT=revb` at commit
+  aad04fe, SIGNOFF PASS, 29 passed; setup +10.0 ps at SS, hold +2.0 ps at SS.
 
-Release 1.0 (tag `release-1.0`): the release runs of the sign-off command
-on both final databases end in SIGNOFF PASS (runs/release-1.0.rst): run
-`base-release-2` (29 passed) and run `revb-release` (30 passed), under which
-the bench alone catches 27 of 30 and 18 of 20 mutants against bars of 85% and
-70%. The hand-off views of both revisions come from `make views`.
+Release 1.0 (tag `release-1.0`) was made on the final databases before the
+clock skew stage joined the chain (runs `eco-cross` and `revb-signoff`): the
+release runs of the sign-off command on both ended in SIGNOFF PASS
+(runs/release-1.0.rst): run `base-release-2` (29 passed) and run
+`revb-release` (30 passed), under which the bench alone catches 27 of 30 and
+18 of 20 mutants against bars of 85% and 70%. The release runs have not been
+repeated on the new final databases.
 
-Open: skew within a lane, an own check of the plan (30 ps), misses on lanes 0
-and 2 of the base and on every lane at SS in revision B (signoff/pending and
-Status below). It is not a sign-off item. Its main cause on both revisions
-is now known (delay stages left behind when the ECO round's slew repair moves
-a leaf driver), and a clock skew stage outside the sign-off chain (`make
-eco-skew`, run `eco-skew`) brings revision B's lane 0 from 112.8 to 53.2 ps
-at SS and meets 30 ps on every lane of the base (29.2 ps worst) on their own
-databases; those databases have not been signed off. A
-clean-checkout `make signoff` of both revisions has not been timed as one run
-(see Running it).
+Open: the base's `rtl` item on its new final database (above). Skew within
+a lane, an own check of the plan (30 ps), misses on lane 0 at SS on the base
+(34.4 ps, 4.4 over) and on lanes 0 and 1 of revision B (67.9 and 34.1 ps at
+SS; lane 0 at every corner)
+(signoff/pending and Status below). It is not a sign-off item. A
+clean-checkout `make signoff` of both revisions has not been timed as one
+run (see Running it).
 
 RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
 changed since). From here an RTL change needs a reason from a report, a
@@ -52,46 +57,39 @@ review or a failing test, and coverage runs in CI.
 
 ## Targets and results
 
-Base figures come from run `eco-cross` (runs/runs.csv,
-runs/base-eco-cross.rst) unless the row names another: `make route
-VARIANT=base` from an empty build folder at commit ebf73dd (run
-`closure-rebuild`), then `make final VARIANT=base` at commit 1d934a7 (ECO
-round, threshold-swap stage, fill and GDS), then `signoff run
-signoff/fmm_engine.toml --record` on the final database (commit 25e8b17
-records it), `make own-checks`, `make scan-sim`, `make four-state` and `make
-views`. The last-repairs stage, added later, finds nothing on the base and
-copies its database, and `make final VARIANT=base` with it wrote the same
-final database (equal checksums).
-Revision B figures come from run `revb-signoff` (runs/revb-signoff.rst):
-`make signoff VARIANT=revb` at commit a59ccdb on the final database built
-from the base netlist through route (run `revb-route`), ECO round (run
-`revb-eco`) and last repairs (run `revb-fix`, run 6); commit a9f0aab records
-its figures. Run `function` is `signoff run --only
+Base figures come from run `skew-chain` and revision B figures from run
+`revb-skew-chain` (runs/skew-chain.rst, runs/runs.csv), both at commit
+aad04fe, unless the row names another: the final database of each is built
+from the threshold-swapped database of its ECO round (runs `eco-cross` and
+`revb-eco`) through the clock skew stage, the last-repairs stage, fill and
+GDS, then signed off with `signoff run --record` and measured by the own
+checks. Rows marked with an older run were not measured again on the new
+databases. Run `function` is `signoff run --only
 lock,design,bench,coverage,mutants` at commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
-| Target | Required | Base (run `eco-cross`) | Revision B (run `revb-signoff`) | Source |
+| Target | Required | Base (run `skew-chain`) | Revision B (run `revb-skew-chain`) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +3.391 ps, passes | +5.607 ps, passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | +7.645 FF, +15.605 TT, +27.052 SS ps, passes | +5.766 FF, +10.137 TT, +1.210 SS ps, passes | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | setup +498.0 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3066 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 47.1 ps worst, passes | 51.2 ps worst, passes | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), passes | 55.0 ps clk_core, 16.8 ps clk_fabric at SS, passes | signoff `clocks` |
-| Skew within a lane | 30 ps | 52.4 / 27.1 / 32.6 ps SS, 34.9 / 24.2 / 24.9 TT, 26.5 / 22.7 / 20.6 FF (lanes 0 / 1 / 2); open. Clock skew stage, not signed off (run `eco-skew`): 25.7 / 25.0 / 29.2 SS, 19.8 / 21.4 / 22.4 TT, 18.6 / 19.8 / 18.6 FF, meets it | 112.8 / 35.8 / 31.4 ps SS, 81.9 / 26.6 / 23.3 TT, 65.8 / 22.9 / 19.0 FF; open. Clock skew stage, not signed off (run `eco-skew`): 53.2 / 32.3 / 26.6 SS, 37.3 / 23.6 / 19.9 TT, 30.4 / 21.0 / 16.9 FF | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 72.0 ps least (front end), passes | 68.5 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 406.3 ps mean at SS (349.5 to 452.4), 295.3 at TT | 426.2 ps mean at SS (361.7 to 519.3), 307.7 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.3399% VDD, 1.2807% VSS on the 5.4 um mesh | 1.124% VDD, 1.3406% VSS | signoff `ir` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +2.7 ps, passes | +10.0 ps, passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | +3.4 FF, +10.3 TT, +22.1 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | passes; 47.1 ps worst in run `eco-cross`, not read again | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
+| Port-register skew | 5% of the period or 30 ps | passes; in run `eco-cross` 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), not read again | passes; in run `revb-signoff` 55.0 ps clk_core, 16.8 ps clk_fabric at SS, not read again | signoff `clocks` |
+| Skew within a lane | 30 ps | 34.4 / 24.8 / 29.2 ps SS, 26.7 / 21.3 / 22.4 TT, 25.4 / 19.8 / 18.6 FF (lanes 0 / 1 / 2); open, lane 0 at SS only (52.4 / 27.1 / 32.6 at SS in run `eco-cross`) | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 72.9 ps least (front end), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 413.9 ps mean at SS (356.8 to 445.1), 299.8 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.34% VDD, 1.28% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
 | Power | reported | 86.76 mW at TT | 87.03 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 after 7 iterations in the ECO round (1 h 27 min, 38.6 GB peak, 626,512 um) | 0 in the ECO round, and 0 after 3 iterations of the last-repairs stage (18 min, 32.4 GB peak, 631,076 um) | 5_eco and 5_eco_fix logs |
+| Detailed route | no violation | 0 router markers in the clock skew stage's route of 879 nets (23 min, 34.6 GB peak); 0 in the ECO round of run `eco-cross` | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | the same | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
 | Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 95,302 in the final database (taps, fill and SRAMs aside) | 93,739 in the final database | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 95,329 in the final database (taps, fill and SRAMs aside) | 93,756 in the final database | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.00% | 54.99% | own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base); revision B goal 33,604.5 um2 | 35,703.9 um2 | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
@@ -132,30 +130,33 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   again), the threshold-swap stage for the setup and hold misses
   that the new route leaves (`make eco-vt`, no cell moves and no wire
   changes; hold paths go from SLVT to LVT and then, for buffers and
-  inverters only, to RVT), the last-repairs stage (`make eco-fix`, below),
-  fill and GDS. Stages are redone when the content of their inputs
+  inverters only, to RVT), the clock skew stage (`make eco-skew`, below),
+  the last-repairs stage (`make eco-fix`, below), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each full detailed route
   takes one and a half to two and a half hours on eight threads and 30 to
   39 GB.
 - Clock skew stage: `make eco-skew VARIANT=...` runs flow/eco_skew.tcl on the
-  threshold-swapped database and its extraction, outside the chain to the
-  final database: it gives a far delay stage a stronger buffer, moves
-  registers off leaves shared by two lanes, adds or removes BUFx2 stages
-  ahead of tree nodes whose leaves are all early or all late (where setup
-  allows), repairs the hold misses this makes and routes the touched nets
-  again (runs/eco-skew.rst). It writes build/VARIANT/5_eco_skew.odb and its
-  extraction.
-- Last repairs: `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the
-  threshold-swapped database. It finds hold below 0 ps, slew over the limit
-  and register clock-pin slew over 60 ps at TT on the ECO round's
-  extraction, mends them with local cells, and routes again only the touched
-  nets, the nets of cells beside new cells and the nets listed in
-  flow/eco_fix_reroute.txt. While the router runs, the clock tree's
-  non-default rule is set aside on the nets that keep their wires (their
-  wires read back from disk otherwise show the router about 1,400 spacing
-  markers against that rule, runs/revb-fix.rst) and put back before the
-  database is written. With nothing found it copies its input unchanged
-  (the base revision). Its database is the final stage's input.
+  threshold-swapped database and its extraction: it gives a far delay stage
+  a stronger buffer, moves registers off leaves shared by two lanes (only to
+  a leaf behind the same clock source: the same clock gate or the ungated
+  root), adds or removes BUFx2 stages ahead of tree nodes whose leaves are
+  all early or all late (where setup allows), repairs the hold misses this
+  makes and routes the touched nets again (runs/eco-skew.rst). It compares
+  every register's clock source before and after its edits and stops on any
+  difference. It writes build/VARIANT/5_eco_skew.odb and its extraction,
+  which the last-repairs stage reads.
+- Last repairs: `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the clock
+  skew stage's database and extraction. It finds hold below 0 ps, slew over
+  the limit and register clock-pin slew over 60 ps at TT, mends them with
+  local cells, and routes again only the touched nets, the nets of cells
+  beside new cells and, when the skew stage copied its input unchanged, the
+  nets listed in flow/eco_fix_reroute.txt (the skew stage routes them
+  otherwise). While the router runs, the clock tree's non-default rule is set
+  aside on the nets that keep their wires (their wires read back from disk
+  otherwise show the router about 1,400 spacing markers against that rule,
+  runs/revb-fix.rst) and put back before the database is written. With
+  nothing found it copies its input unchanged. Its database is the final
+  stage's input.
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
@@ -165,7 +166,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   the runs behind the two final databases add up to about six to seven
   hours a revision on eight threads (synthesis to global route about 45
   minutes, detailed route about two hours, ECO round about two and a half,
-  last repairs up to 40 minutes, then the sign-off part). The sign-off part
+  clock skew stage about 40 minutes, last repairs up to 40 minutes, then the
+  sign-off part). The sign-off part
   alone, with the final database up to date, took 49.5 minutes for revision
   B (run `revb-signoff`). A timed `make signoff VARIANT=base` in a fresh
   clone at commit 0cccb0a, with an empty build folder, reached the end of
@@ -227,9 +229,10 @@ Closed:
   clock tree, global and detailed route for the base revision (0 routing
   violations), and its ECO round on extracted parasitics, routed again with
   0 violations.
-- Base revision: SIGNOFF PASS in run `eco-cross` (runs/base-eco-cross.rst),
-  the whole sign-off run on the final database of `make final VARIANT=base`
-  at commit 1d934a7, with hold +7.645 ps at FF and setup +3.391 ps at SS.
+- Base revision: SIGNOFF PASS in run `eco-cross` (runs/base-eco-cross.rst)
+  on the final database without the clock skew stage (setup +3.391 ps at
+  SS, hold +7.645 ps at FF). On the new final database (run `skew-chain`)
+  every item but `rtl` passes (Open, below).
   The earlier ECO rounds (runs `eco-route`, `eco-split`, `eco-long`,
   `eco-rvt` and `eco-estimate`) each left a hold miss or an electrical miss.
 - The ECO stage repairs hold at register data pins launched from another
@@ -272,44 +275,61 @@ Closed:
   it (run `revb-signoff`, runs/revb-signoff.rst), 29 checks passed, with the
   pin check passing (west, east and south pins unmoved, north pins 7.920 um
   lower in the base's order and x).
+- Clock skew stage in the chain (runs/eco-skew.rst, runs/skew-chain.rst):
+  its far-stage resizing and leaf rebalancing reach the final databases.
+  It moves a register only to a leaf behind the same clock source and stops
+  if any register's clock source changes; that check failed, as it should,
+  on a copy of the stage without the condition (14 registers on the base).
+  Revision B: SIGNOFF PASS in run `revb-skew-chain` on its final database
+  (setup +10.0 ps at SS, hold +2.0 ps at SS), with the pin check passing.
 - Hand-off views (`make views`) and integration notes with generated pin
-  tables. `make views VARIANT=base` wrote every view from the final database
-  of run `eco-cross` (SPEF at three corners, SDC of both modes, Liberty at
-  SS, TT and FF, each corner in a session of its own). `make views
-  VARIANT=revb` wrote every view from the final database of run
-  `revb-signoff`, as the last step of its `make signoff`. Views are not
-  committed.
+  tables. `make views VARIANT=revb` wrote every view from the final
+  database of run `revb-skew-chain` (SPEF at three corners, SDC of both
+  modes, Liberty at SS, TT and FF, each corner in a session of its own), and
+  `make views VARIANT=base` wrote every view from the final database of run `skew-chain` (the same set). Views are not committed.
 
 Open (each item stands in signoff/pending):
 
-- Skew within a lane (own check), run `eco-cross`: 52.4 / 27.1 / 32.6 ps
-  at SS against 30; lane 1 passes at every corner, lane 2 is 2.6 ps over at
-  SS. Revision B (run `revb-signoff`) reads 112.8 / 35.8 / 31.4 ps at SS,
-  81.9 / 26.6 / 23.3 at TT and 65.8 / 22.9 / 19.0 at FF. This check is the
-  plan's, not a sign-off item, and it does not stop SIGNOFF PASS. Cause
-  (runs/eco-skew.rst): the ECO round's skew repair puts BUFx2 delay stages
-  where a leaf driver stands, and its slew repair then moves the driver to the
-  centre of its registers, so the stage drives the long wire (eight such
-  stages on revision B, 41 to 50 um, and four on the base, 22 to 48 um, all
-  in lane 0); the ECO round timed those nets on placement estimates that read
-  a third of their routed capacitance. Earlier attempts on the base: leaf
-  balance and scan order at the clock tree (runs/base-closure.rst), the ECO
-  stage's skew repair on extracted wires (runs/base-skew-eco.rst,
-  runs/base-eco-route.rst) and its second pass on estimated wires
-  (runs/base-eco-estimate.rst). The clock skew stage (run `eco-skew`, five
-  runs on revision B) gives the far stages a stronger buffer and rebalances
-  the leaves on extracted wires; on revision B's database it reads 53.2 /
-  32.3 / 26.6 ps at SS, 37.3 / 23.6 / 19.9 at TT and 30.4 / 21.0 / 16.9 at FF,
-  with setup +7.0 ps and hold +1.4 ps least on its own extraction. On the base (second run, after its first
-  stopped with DRT-1231 at an untouched register pin) it reads 25.7 / 25.0 /
-  29.2 ps at SS, 19.8 / 21.4 / 22.4 at TT and 18.6 / 19.8 / 18.6 at FF, so the
-  base meets the target on that database, with setup +1.6 ps at SS and hold
-  +5.5 ps at FF on its own extraction.
-  It stands outside the chain to the final database: putting it in means the
-  last-repairs stage, fill and a whole sign-off run again on both revisions,
-  which did not fit in this session. On revision B lane 0 stays over 30 ps at SS after it:
-  its latest leaves are stages that it added at the corner, which came out
-  later once routed than their estimates, and its earliest are three lane-0
-  registers on a leaf of lane 1 with no lane-0 leaf within 30 um.
+- Base revision, `rtl` on the final database of run `skew-chain` (commit
+  aad04fe): SIGNOFF FAIL with 27 items passed. The item matched the final
+  netlist's registers to the RTL's and left 20 of the netlist and 74 of the
+  RTL without a partner (the merged `tag[8]`, `u_mac.select_q` and
+  `done_pending[1]` registers of each lane and three unnamed ones), so 634
+  points were unmatched, 455 undecided and one (`gen_lane[2].u_lane.
+  done_pending[1]`, one of the unpartnered registers) reported as differing.
+  In the same run `equiv` proved every register of the final netlist against
+  the synthesized netlist, which `rtl` had matched to the RTL in run
+  `eco-cross`, and revision B's run of `rtl` on its final netlist from the
+  same synthesized netlist passed. The run had four cores beside a detailed
+  route. `signoff run --only rtl` on the same database afterwards, with the machine otherwise idle and 14 cores, passed `rtl` (829 s; every register matched, 11,346 of 11,820 next states proved and the other 474 points on 20,000 random cycles of 64 runs, 0 differences), so the item's outcome differed between two runs on the same files; an `--only` run is no sign-off. The cause is not known; the base is not signed
+  off on this database until a whole run passes.
+
+- Skew within a lane (own check, 30 ps), on the signed-off final databases
+  (runs/skew-chain.rst): the base (run `skew-chain`) reads 34.4 / 24.8 / 29.2 ps at SS, 26.7 / 21.3 / 22.4 at TT and 25.4 / 19.8 / 18.6 at FF, so only lane 0 misses, at SS, by 4.4 ps (52.4 / 27.1 / 32.6 at SS in run `eco-cross`). The stage's earlier base run read lane 0 at 25.7 ps with ten registers moved onto gated leaves, which changed their function; in this run those registers stay on leaves of the ungated root shared with another lane. Revision B (run `revb-skew-chain`)
+  reads 67.9 / 34.1 / 26.7 ps at SS, 48.9 / 25.0 / 19.9 at TT and 41.7 /
+  22.1 / 17.0 at FF (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`). This
+  check is the plan's, not a sign-off item, and it does not stop SIGNOFF
+  PASS. Cause (runs/eco-skew.rst): the ECO round's skew repair puts BUFx2
+  delay stages where a leaf driver stands, and its slew repair then moves the
+  driver to the centre of its registers, so the stage drives the long wire
+  (eight such stages on revision B, 41 to 50 um, and four on the base, 22 to
+  48 um, all in lane 0). The clock skew stage, now in the chain, gives those
+  stages a stronger buffer and rebalances the leaves on extracted wires.
+  Earlier attempts: leaf balance and scan order at the clock tree
+  (runs/base-closure.rst), the ECO stage's skew repair on extracted wires
+  (runs/base-skew-eco.rst, runs/base-eco-route.rst), its second pass on
+  estimated wires (runs/base-eco-estimate.rst), and the clock skew stage's
+  runs (runs/eco-skew.rst). What limits revision B's lane 0: its latest
+  leaves are stages that the skew stage added at the corner where the second
+  particle buffer meets its bank, which came out later once routed than
+  their estimates, and its earliest are lane-0 registers on leaves of the
+  ungated root shared with lane 1 (``clkbuf_leaf_67``, 72 to 74 and others)
+  with no lane-0 leaf of the same clock source within 30 um. The skew
+  stage's first chained runs had moved such registers onto gated leaves of
+  their own lane, which changed their function; the sign-off run's `equiv`
+  found it (14 registers a revision), and the stage now refuses such moves
+  and checks every register's clock source. Closing lane 0 of revision B
+  would need placement of those registers beside a leaf of their own lane,
+  or a leaf of their own, at the clock tree stage.
 - A clean-checkout run of `make signoff` for both revisions has not been
   timed as one command (see Running it).
