@@ -48,26 +48,33 @@ module fmm_config_cdc (
   assign core_in_reset = ~core_out_of_reset;
   assign idle_channel = request == acknowledge_sync;
   assign send_final = ~dirty & ~final_sent & ~config_written;
-  assign send = idle_channel & (dirty | send_final) & ~core_in_reset;
+  assign send = fabric_rst_n & idle_channel & (dirty | send_final) & ~core_in_reset;
   assign cfg_pending = dirty | ~final_sent | ~idle_channel | core_in_reset | refresh_wait[0];
 
-  // In reset the request is kept opposite to the acknowledge and the word is
-  // the default, so one transfer of the default is open when the reset ends,
-  // whatever the number of earlier writes. After a core reset the current word
-  // is sent again, because the core has returned to idle.
+  // The word and its final flag change only with a send, which needs an idle channel, so
+  // they stay unchanged from each request toggle until the core has loaded them, under
+  // either reset. A fabric reset leaves an open transfer to finish and marks the reset
+  // word (idle) as written, so that it goes out as an ordinary transfer after the release.
+  // While the fabric sees a core reset, the request follows the synchronized acknowledge,
+  // which the core holds at zero, so the channel is idle when the core leaves its reset
+  // and the current word is sent again.
   //
-  // Every word goes out twice. The first copy is sent while the registers may
-  // still be in the middle of a CTRL and SLOTS pair, and the core holds
-  // part_ready low at a batch boundary until the final copy has arrived.
+  // Every word goes out twice. The first copy is sent while the registers may still be in
+  // the middle of a CTRL and SLOTS pair, and the core holds part_ready low at a batch
+  // boundary until the final copy has arrived.
+  always_ff @(posedge clk_fabric) begin
+    if (core_in_reset) begin
+      request <= acknowledge_sync;
+    end else if (send) begin
+      request <= ~request;
+    end
+  end
+
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n) begin
-      request <= ~acknowledge_sync;
-      dirty <= 1'b0;
+      dirty <= 1'b1;
       final_sent <= 1'b0;
     end else begin
-      if (send) begin
-        request <= ~request;
-      end
       dirty <= config_written | core_in_reset | (dirty & ~send);
       final_sent <= ~config_written & ~core_in_reset & (final_sent | (send & send_final));
     end
@@ -88,30 +95,14 @@ module fmm_config_cdc (
 
   fmm_clock_gate u_held_gate (
     .clk(clk_fabric),
-    .enable(send | ~fabric_rst_n),
+    .enable(send),
     .test_mode(test_mode),
     .gated_clk(held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (!fabric_rst_n) begin
-      held <= 16'd0;
-    end else begin
-      held <= fabric_config;
-    end
-  end
-
-  // The final flag is cleared as soon as a core reset is seen. A word taken by
-  // the core straight after its reset, before the resend, then never opens
-  // part_ready. The flag is constant while the core can sample it.
-  always_ff @(posedge clk_fabric) begin
-    if (!fabric_rst_n) begin
-      held_final <= 1'b0;
-    end else if (core_in_reset) begin
-      held_final <= 1'b0;
-    end else if (send) begin
-      held_final <= send_final;
-    end
+    held <= fabric_config;
+    held_final <= send_final;
   end
 
   // CORE SIDE

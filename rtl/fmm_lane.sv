@@ -84,6 +84,7 @@ module fmm_lane
   // pair sequence
   logic       launch_wanted;
   logic       launch;
+  logic       issue_gap;
   logic       running;
   logic [7:0] issue_slot;
   logic       issue_parity;
@@ -259,10 +260,26 @@ module fmm_lane
   // PAIR LAUNCH
   // A pair starts when its z' and r2' are ready, the previous pair has issued its last slot
   // and the result entry of its parity is free. Pairs alternate between two result entries.
+  //
+  // In P2M the MAC reads a term at tag stage 9 and writes it back at stage 12. Term 44 and
+  // term 0 share bank 0: if the earlier pair's particle a reads term 44 in cycle t, its
+  // writes fall in t + 3 (a) and t + 5 (b), and the next pair's term-0 reads in t + 4 + d
+  // and t + 6 + d, where d is the number of cycles between the last issue slot and the
+  // launch. Only d = 1 puts a read on a write, so a P2M pair never launches in the first
+  // cycle after the last issue slot; it launches at once (d = 0) or from d = 2 on.
   assign launch_wanted = setup_pending && setup_ready && (!running || issue_slot == 8'(ISSUE_LAST))
                          && (p2m || m2p);
-  assign launch = launch_wanted && !in_flight[next_parity] && !delivered[next_parity];
-  assign stall = launch_wanted && !launch;
+  assign launch = launch_wanted && !issue_gap && !in_flight[next_parity] && !delivered[next_parity];
+  assign stall = launch_wanted && (in_flight[next_parity] || delivered[next_parity]);
+
+  // The cycle after a last issue slot that no P2M pair followed at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_gap <= 1'b0;
+    end else begin
+      issue_gap <= p2m && running && issue_slot == 8'(ISSUE_LAST) && !launch;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -27,41 +27,47 @@ module fmm_status_cdc (
   logic             acknowledge;
   logic             request_sync;
   logic             acknowledge_sync;
+  logic             core_out_of_reset;
+  logic             core_reset_seen;
+  logic             fabric_saw_release;
+  logic             reset_seen_sync;
   logic [WIDTH-1:0] snapshot;
 
   // CORE SIDE
+  // The snapshot and the acknowledge change together, and only on a request, so the
+  // snapshot is unchanged from each acknowledge toggle until the fabric has copied it.
+  // A core reset takes no snapshot. It clears the acknowledge only once the fabric side
+  // has seen the reset, since the fabric then ignores the acknowledge until the reset has
+  // ended, so the cleared acknowledge is never taken as an answer. That clear gives the
+  // acknowledge a defined value after power-up. The counters reach the copies through the
+  // first snapshot after the release.
   logic snapshot_clk;
 
   fmm_sync #(
-    .WIDTH(1)
+    .WIDTH(2)
   ) u_request_sync (
     .clk(clk_core),
-    .async_in(request),
-    .sync_out(request_sync)
+    .async_in({request, core_out_of_reset}),
+    .sync_out({request_sync, fabric_saw_release})
   );
 
-  assign snapshot_take = request_sync != acknowledge;
+  assign reset_seen_sync = ~fabric_saw_release;
+
+  assign snapshot_take = core_rst_n & (request_sync != acknowledge);
 
   fmm_clock_gate u_snapshot_gate (
     .clk(clk_core),
-    .enable(snapshot_take | ~core_rst_n),
+    .enable(snapshot_take),
     .test_mode(test_mode),
     .gated_clk(snapshot_clk)
   );
 
-  // A core reset clears the snapshot with the counters, and the acknowledge
-  // returns to zero, which either answers an open request with the cleared
-  // snapshot or leaves a request for the core to answer after the reset.
   always_ff @(posedge snapshot_clk) begin
-    if (!core_rst_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= {sticky_events, mode, engine_busy, counters};
-    end
+    snapshot <= {sticky_events, mode, engine_busy, counters};
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && reset_seen_sync) begin
       acknowledge <= 1'b0;
     end else if (snapshot_take) begin
       acknowledge <= request_sync;
@@ -69,30 +75,36 @@ module fmm_status_cdc (
   end
 
   // FABRIC SIDE
+  // While the core reset is seen, and in the fabric reset, no copy is taken and the
+  // request is kept open against the acknowledge, which asks for a fresh snapshot once
+  // the core has left its reset.
   logic response;
   logic copy_clk;
 
   fmm_sync #(
-    .WIDTH(1)
+    .WIDTH(2)
   ) u_acknowledge_sync (
     .clk(clk_fabric),
-    .async_in(acknowledge),
-    .sync_out(acknowledge_sync)
+    .async_in({acknowledge, core_rst_n}),
+    .sync_out({acknowledge_sync, core_out_of_reset})
   );
 
-  assign response = acknowledge_sync == request;
+  assign core_reset_seen = ~core_out_of_reset;
+  assign response = fabric_rst_n & ~core_reset_seen & (acknowledge_sync == request);
   assign status_refresh = response;
 
-  // In reset the request is kept open against the acknowledge, which gives it a
-  // defined value and asks for a fresh snapshot at once after the release.
+  always_ff @(posedge clk_fabric) begin
+    if (!fabric_rst_n || core_reset_seen) begin
+      request <= ~acknowledge_sync;
+    end else if (response) begin
+      request <= ~request;
+    end
+  end
+
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n) begin
-      request <= ~acknowledge_sync;
       fabric_events <= 3'd0;
     end else begin
-      if (response) begin
-        request <= ~request;
-      end
       fabric_events <= snapshot[165:163] & {3{response}};
     end
   end
