@@ -5,9 +5,10 @@ set full $::env(OUT).full
 write_abstract_lef -bloat_occupied_layers $full
 
 # OBSTRUCTIONS
-# The tool blocks the whole outline on every layer that holds a shape, the implants and the M8
-# and M9 mesh too, and an M9 obstruction would cover the supply pins. Only M1 to M7 are kept.
-set kept {M1 M2 M3 M4 M5 M6 M7}
+# The tool blocks the whole outline on every layer that holds a shape, the implants and both
+# mesh layers too. M1 to M8 are kept, M8 for the block's mesh straps. M9 is left open because an
+# obstruction there would cover the supply pins.
+set kept {M1 M2 M3 M4 M5 M6 M7 M8}
 set input [open $full]
 set output [open $::env(OUT) w]
 set section ""
