@@ -125,13 +125,13 @@ reason = "the fabric reset port asserts at once and releases through a three-sta
 scheme = "qualified"
 from = ["u_config_cdc.held", "u_config_cdc.held_final"]
 to = ["core_config", "config_final"]
-reason = "the configuration word is held in the fabric while the request toggle crosses, and the core loads it only on the synchronized toggle"
+reason = "the configuration word and its final flag change only with a send, which waits for an idle channel, so they hold still in either reset from the request toggle until the core loads them on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_cdc.snapshot"]
 to = ["busy_copy", "counter_copies", "fabric_events", "mode_copy"]
-reason = "the status snapshot is held in the core while the request toggle crosses, and the fabric copies it only on the synchronized toggle"
+reason = "the status snapshot changes only with the acknowledge, a core reset neither clears it nor is taken as an answer, and the fabric copies it only on the synchronized acknowledge"
 
 # EXTRA BENCH RUNS
 # RECORDS past 16 bits takes about two million core cycles, too long for the bench's 40 seconds.
