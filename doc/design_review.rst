@@ -67,8 +67,8 @@ and each row names the test or run that covers it.
      - After a fabric reset alone the core's configuration depends on the
        parity of earlier writes.
      - medium
-     - On leaving fabric reset the request toggle is set opposite to the
-       synchronized acknowledge.
+     - A fabric reset marks the reset word as written, so it is sent as an
+       ordinary transfer after the release.
      - bench ``fabric_reset``
    * - R8
      - An SRAM clock offset set at SS shrinks to about 29 ps at FF, against a
@@ -120,8 +120,9 @@ and each row names the test or run that covers it.
      - Leaves of 256 records fill each buffer with one lane's records, so two
        lanes idle for 23,040 cycles.
      - medium
-     - The arrival order is specified: runs of at most 32 records rotating
-       over the lanes, large leaves split into runs.
+     - The arrival order is specified: runs of one length, at most 32
+       records of one lane, rotating over the lanes, large leaves split into
+       runs.
      - bench ``workload`` with large leaves sent in runs
 
 The second review also checked the loop's cycle count, the MAC's product

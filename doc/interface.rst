@@ -140,8 +140,9 @@ range -2 to 2 - 2^-16).
 
 A record's lane is ``leaf mod LANES``. In P2M its expansion slot is
 ``p2m_base + leaf div LANES``, and in M2P the slot of the source expansion is
-``m2p_base + leaf div LANES``. A slot number above 20 is not meaningful and
-aliases other rows of the lane's banks (the bank row is computed modulo 256).
+``m2p_base + leaf div LANES``. The slot number is taken modulo 32. A slot
+above 20 is not meaningful and aliases other rows of the lane's banks (the
+bank row is computed modulo 256).
 
 A batch is a sequence of records ending with one whose ``batch_end`` is set.
 Records of one batch all belong to one mode.
@@ -150,11 +151,12 @@ Arrival order
 ~~~~~~~~~~~~~
 
 The stated throughput holds when the tree walk sends records in runs that
-rotate over the lanes: a run is at most 32 records of one lane, and
-consecutive runs go to different lanes, each lane in turn. A leaf with more
-than 32 records is sent as several runs, and only its final record has
-``leaf_last`` set. Any other order is processed correctly but may leave lanes
-idle.
+rotate over the lanes. Every run holds the same number of records of one
+lane, at most 32, and consecutive runs go to different lanes, each lane in
+turn. A leaf with more than 32 records is sent as several runs,
+and only its final record has ``leaf_last`` set. Any other order is processed
+correctly but may leave lanes idle, because a buffer is filled again only
+after every lane has taken all of its records.
 
 Buffering and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +166,8 @@ closes when it holds 256 records or when a record with ``batch_end`` is
 written, and filling moves to the other buffer. Each lane takes its own
 records from a closed buffer in arrival order, independently of the other
 lanes. A buffer is filled again only after every lane has taken all of its
-records.
+records. With the input register, 513 records are accepted before
+``part_ready`` falls for full buffers.
 
 Records of one lane are processed in arrival order. Records of different
 lanes are processed independently, so potentials and leaf-done events of
@@ -218,12 +221,15 @@ Potential output
      - 63:40
      - the record's particle index
 
-A lane keeps the results of its last two pairs until they are sent. When the
-potential stream is stalled and those places are taken, the lane stops at the
-start of its next pair and counts a stall cycle for every cycle it waits. Potentials of one lane leave in record
-order. Lanes are served round robin, and a lane with nothing to send takes no
-turn. While potentials wait and ``pot_ready`` is high, one is sent every
-second core cycle.
+A lane keeps the results of its last two pairs until they are sent. The
+place of a pair is freed once both of its results have moved on to the lane's
+output register, so with the stream stalled one lane can hold the results of
+three pairs. When the potential stream is stalled and both places are taken,
+the lane stops at the start of its next pair and counts a stall cycle for
+every cycle it waits. Potentials of one lane leave in record order. Lanes are
+served round robin, and a lane with nothing to send takes no turn. While
+potentials wait and ``pot_ready`` is high, one is sent every second core
+cycle.
 
 Leaf-done events
 ----------------
@@ -232,8 +238,10 @@ In P2M, a record with ``leaf_last`` set raises one event with its ``leaf``
 index once its pair's last write to the expansion banks has been performed.
 A read of that leaf through the expansion port accepted after the event
 returns the complete sum. Events of one lane leave in record order. Leaf-done
-events are held with the results of their pair, and a stalled
-``leaf_done_`` stream stops the lane in the same way. No event is raised in M2P.
+events are held with the results of their pair, and a stalled ``leaf_done_``
+stream stops the lane in the same way. Places are taken and freed in pair
+order, so a P2M pair without events also waits behind an earlier pair's
+unsent event. No event is raised in M2P.
 The lanes are merged as for potentials, with one event sent every second core
 cycle while events wait and ``leaf_done_ready`` is high.
 
@@ -252,10 +260,12 @@ slot and word as follows.
      - Meaning
    * - ``word``
      - 5:0
-     - term index 0 to 44 (45 to 47 exist and are not used by the lanes)
+     - term index 0 to 44 (45 to 47 exist and are not used by the lanes).
+       Words 48 to 63 follow the row formula and reach words 0 to 15 of the
+       next slot.
    * - ``leaf``
      - 12:6
-     - lane ``leaf mod LANES``, slot ``leaf div LANES``
+     - lane ``leaf mod LANES``, slot ``(leaf div LANES) mod 32``
 
 There is no slot base on this port: address leaf ``a`` with ``p2m_base`` = 0
 is the expansion that P2M builds for record leaf ``a``. A word holds one
@@ -327,8 +337,10 @@ to them are ignored. Outside resets the slave inserts no wait state.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``cfg_pending``, bit 1 ``busy``, bits 3:2 mode in force in the
-       core
+     - bit 0 ``cfg_pending``, bit 1 ``busy`` (1 while the engine is not idle
+       as defined under Configuration changes, so an open batch with no
+       record left reads 0), bits 3:2 mode in force in the core, coded as
+       ``CTRL`` mode (a written 3 reads 3)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -348,7 +360,8 @@ to them are ignored. Outside resets the slave inserts no wait state.
      - ``INTERACTIONS``
      - RO
      - 0
-     - records whose pair has finished (masked partners not counted)
+     - records whose pair has finished. Near records are counted, and the
+       masked partner of a lone record is not.
    * - 0x028
      - ``POTENTIALS``
      - RO
@@ -363,16 +376,20 @@ to them are ignored. Outside resets the slave inserts no wait state.
      - ``SATURATIONS``
      - RO
      - 0
-     - arithmetic results that saturated
+     - records with at least one saturated result
 
 Reserved fields read zero. The counters are 32 bits wide, count in the core,
 wrap, and are cleared only by the core reset. ``STATUS`` bits 1 to 3 and the
-counters are copies that the fabric side refreshes continuously. A copy is at
-most 40 fabric cycles old.
+counters are copies that the fabric side refreshes continuously. Outside a
+core reset a copy is at most 40 fabric cycles old. While the fabric side sees
+a core reset the copies keep their last values, and the first snapshot after
+the release brings the cleared counters.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set. ``IRQ_STATUS`` bits are set by events in the core
-and cleared by writing 1:
+and cleared by writing 1. A bit is set at most 40 fabric cycles after its
+event, and events raised while the fabric side is in reset are lost. The
+events are:
 
 - ``batch_done``: the engine became idle after a record with ``batch_end``,
   with every potential and leaf-done event sent. A core reset ends the batch
@@ -402,6 +419,14 @@ before ``cfg_pending`` reads 0. A batch that is already running is finished with
 with. Once its ``batch_end`` record is accepted, ``part_ready`` stays low
 until the pending word is applied. In idle mode ``part_ready`` is low, so a
 record sent too early is held at the port and not lost.
+
+Around a reset, ``cfg_pending`` reads 1 from the point where the fabric side
+sees a core reset, two or three fabric cycles after the internal core reset
+asserts, so in those first fabric cycles it can still read 0. After a fabric
+reset it reads 1 from the release (``STATUS`` cannot be read during the
+reset). In both cases it stays 1 until the core has applied the contents of
+``CTRL`` and ``SLOTS`` as a word marked final and two status refreshes have
+followed.
 
 Resets
 ------
@@ -437,7 +462,8 @@ that each reset clears and the crossing handshakes that must see it.
 
 While the core is in reset, ``part_ready`` and ``exp_req_ready`` are low
 and ``pot_valid``, ``leaf_done_valid`` and ``exp_rsp_valid`` are low. Records,
-requests and results in flight are dropped. A read-modify-write in flight
+requests and results in flight are dropped. ``exp_req_ready`` rises at the
+edge after the internal reset releases. A read-modify-write in flight
 either completed its write or left the word unchanged. After the core reset
 the fabric side sends the current configuration again, so the core returns to
 the mode in ``CTRL``. ``part_ready`` stays low until it has been applied.
@@ -446,9 +472,10 @@ While the fabric side is in reset, ``ahb_hreadyout`` is low. The address phase
 of a transfer is still taken while the fabric side is in reset, and a transfer
 whose data phase is under way when the reset is asserted is kept. Such a
 transfer is performed after the release, on the reset values, before
-``ahb_hreadyout`` goes high. After a fabric reset the fabric sends the
-default configuration (idle) to the core, which applies it once idle, so a
-running batch is finished first.
+``ahb_hreadyout`` goes high. After the release of a fabric reset the fabric
+sends the reset configuration (idle) to the core as an ordinary word, so the
+core cannot apply it before the fabric reset ends. The core applies it once
+idle, so a running batch is finished first.
 
 ``irq`` is low while the fabric side is in reset.
 

@@ -142,13 +142,22 @@ scan chains. All other flip-flops reset synchronously.
 Crossings:
 
 - Configuration, fabric to core: a toggle request with a qualified data
-  word. The core applies the word only when idle. On leaving a fabric reset
-  the request toggle is set opposite to the synchronized acknowledge, and
-  after a core reset the fabric sends the current word again, so the core's
-  configuration never depends on the number of earlier writes.
+  word. The core applies the word only when idle. The word and its final
+  flag change only when a word is sent, which waits for an idle channel, so
+  an open transfer keeps its data in either reset until the core has loaded
+  it. A fabric reset marks the reset word as written, so it goes out as an
+  ordinary transfer after the release. While the fabric sees a core reset
+  the request follows the synchronized acknowledge, and afterwards the
+  current word is sent again. The core's configuration therefore never
+  depends on the number of earlier writes.
 - Counters, status and events, core to fabric: a request and acknowledge
   snapshot. The core clears its sticky event bits as it takes each snapshot,
-  so no event is lost or counted twice.
+  so outside a fabric reset no event is lost or counted twice. A core reset
+  takes no snapshot and does not clear the one held. It clears the
+  acknowledge only after the fabric has seen the reset, and the fabric takes
+  no copy while it sees one, so the cleared acknowledge is never taken as an
+  answer. The copies are refreshed from the first snapshot after the
+  release.
 - Each crossing path is bounded by ``set_max_delay`` of 1.25 ns with
   ``set_false_path -hold``. No clock groups are used.
 
