@@ -16,6 +16,7 @@ proc result {rule ok figure limit} {
 # LIMITS
 set insertion_target 300.0               ;# ps, reported only
 set lane_skew_limit 30.0                 ;# ps, every corner
+set port_offset_limit 30.0               ;# ps from the clock's mean, every corner
 set sram_lead_limit 50.0                 ;# ps, judged at FF
 
 # PARASITICS
@@ -95,6 +96,66 @@ foreach clock {clk_core clk_fabric} {
     [format "min %.1f, mean %.1f, max %.1f ps, %d registers" $early $mean $late [llength $times]] \
     [format "about %.0f ps" $insertion_target]
   result skew_${clock}_$corner info [format "%.1f ps" [expr {$late - $early}]] -
+}
+
+# PORT REGISTERS
+# The port budgets count from each clock's mean arrival over its registers (SRAMs aside), so a
+# register on a port path is judged by its distance from that mean. Paths from the resets are
+# left out, since they are bounded without clock latency.
+set arrivals [dict create]
+foreach clock {clk_core clk_fabric} {
+  foreach entry [dict get $registers $clock] {
+    dict set arrivals [lindex $entry 0] [list $clock [lindex $entry 1]]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk_core clk_fabric rst_core_n rst_fabric_n}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers [dict create]
+# The timer frees a search's path ends at the next search, so each is read before the next.
+foreach side {endpoint startpoint} {
+  if {$side eq "endpoint"} {
+    set paths [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  }
+  foreach path $paths {
+    set pin [get_property $path $side]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $arrivals $name]} {
+      dict set port_registers $name 1
+    }
+  }
+}
+foreach clock {clk_core clk_fabric} {
+  set times [lmap entry [dict get $registers $clock] {lindex $entry 1}]
+  set mean [lindex [spread $times] 1]
+  set count 0
+  set worst 0.0
+  set worst_name -
+  foreach name [dict keys $port_registers] {
+    lassign [dict get $arrivals $name] own time
+    if {$own ne $clock} {
+      continue
+    }
+    incr count
+    if {abs($time - $mean) > $worst} {
+      set worst [expr {abs($time - $mean)}]
+      set worst_name $name
+    }
+  }
+  if {!$count} {
+    error "clocks: no port register on $clock"
+  }
+  result port_registers_${clock}_$corner [expr {$worst <= $port_offset_limit}] \
+    [format "%.1f ps from the mean, %d registers, worst %s" $worst $count $worst_name] \
+    [format "at most %.0f ps" $port_offset_limit]
 }
 
 # SKEW WITHIN EACH LANE
