@@ -1015,10 +1015,8 @@ foreach inst [$block getInsts] {
   }
 }
 # The nets listed for this revision in flow/eco_fix_reroute.txt (the last-repairs stage's list)
-# and flow/eco_skew_reroute.txt lose their wires too: the router stops with DRT-1231 at
-# rec_data[15]$_DFF_P_/SE on revision B (runs 1 and 2 of this stage, and the last-repairs
-# stage's first runs) and at gen_lane[2].u_lane.u_setup.product[38]$_DFF_P_/D on the base while
-# those pins' kept wires stand.
+# and flow/eco_skew_reroute.txt lose their wires too. They are nets at whose pins the router
+# stopped with DRT-1231 while their kept wires stood.
 set reroute {}
 foreach list {flow/eco_fix_reroute.txt flow/eco_skew_reroute.txt} {
   set file [open $list]
