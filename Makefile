@@ -261,7 +261,7 @@ release:
 # CI
 # The test command: model checks, the bench and mutants through signoff, the flow through
 # global placement with its checks, and the early sign-off run on the placed database.
-.PHONY: ci model-check lane-test
+.PHONY: ci model-check lane-test cdc-test
 ci:
 	bash scripts/ci.sh
 
@@ -269,3 +269,20 @@ model-check:
 	python3 model/gen_constants.py --check
 	python3 tests/gen_cases.py --check
 	python3 model/check_model.py
+
+# The crossing testbench reads internal signals of the two crossings, so it is built on them
+# alone. CDC_RTL can name other copies of them, for example those of an earlier commit.
+# Verilator prints a line of its own after the finish, so the verdict is the last BENCH line.
+CDC_RTL ?= rtl/fmm_config_cdc.sv rtl/fmm_status_cdc.sv
+CDC_WORK ?= build/cdc
+
+cdc-test:
+	@mkdir -p $(CDC_WORK)
+	verilator --binary --timing --no-sched-zero-delay -j 4 --timescale 1ps/1ps --top-module fmm_cdc_tb \
+	  -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Mdir $(CDC_WORK)/verilator -o fmm_cdc_sim tests/cdc/fmm_cdc_tb.sv tests/scan/icg_cells.v \
+	  rtl/fmm_sync.sv rtl/fmm_clock_gate.sv $(CDC_RTL) > $(CDC_WORK)/build.log 2>&1 \
+	  || { tail -n 20 $(CDC_WORK)/build.log; exit 1; }
+	$(CDC_WORK)/verilator/fmm_cdc_sim +verilator+quiet > $(CDC_WORK)/run.log 2>&1 || true
+	@grep -E '^(BENCH|cdc: [0-9]+ sweep|cdc: resets|cdc: failures)' $(CDC_WORK)/run.log || true
+	@grep '^BENCH' $(CDC_WORK)/run.log | tail -n 1 | grep -qx 'BENCH PASS'

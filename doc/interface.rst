@@ -388,7 +388,8 @@ the release brings the cleared counters.
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set. ``IRQ_STATUS`` bits are set by events in the core
 and cleared by writing 1. A bit is set at most 40 fabric cycles after its
-event, and events raised while the fabric side is in reset are lost. The
+event. Events raised while the fabric side is in reset are lost, and so can be
+events raised in the core less than 40 fabric cycles before a core reset. The
 events are:
 
 - ``batch_done``: the engine became idle after a record with ``batch_end``,

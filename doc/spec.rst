@@ -152,7 +152,7 @@ Crossings:
   depends on the number of earlier writes.
 - Counters, status and events, core to fabric: a request and acknowledge
   snapshot. The core clears its sticky event bits as it takes each snapshot,
-  so outside a fabric reset no event is lost or counted twice. A core reset
+  so no event is counted twice, and none is lost away from a reset. A core reset
   takes no snapshot and does not clear the one held. It clears the
   acknowledge only after the fabric has seen the reset, and the fabric takes
   no copy while it sees one, so the cleared acknowledge is never taken as an

@@ -29,6 +29,7 @@ step constants python3 model/gen_constants.py --check
 step cases python3 tests/gen_cases.py --check
 step model python3 model/check_model.py
 step spef_merge python3 tests/spef_merge/check.py
+step cdc make cdc-test
 
 # FUNCTION, BESIDE THE FLOW
 # The bench and its mutants run while the flow synthesizes and places, to keep CI short.
