@@ -120,8 +120,9 @@ reason = "the slave never signals an error, so HRESP is always OKAY"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge", "core_rst_n"]
-reason = "toggle request and acknowledge of the configuration and status handshakes, and the core reset as the fabric sees it, each into its own synchronizer"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge", "core_rst_n",
+        "u_config_cdc.core_out_of_reset"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, the core reset as the fabric sees it, and that view of the reset back into the core (synthesis merges the status crossing's copy of it into the configuration crossing's), each into its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
