@@ -172,8 +172,13 @@ Error bounds
 The bounds compare the engine with a double-precision evaluation of the same
 scaled quantities.
 
-- P2M: each record changes each coefficient component by at most 9 LSB of
-  Q16.16 away from ``q conj(R_n^m) 2^-eR`` (worst seen 6.8 LSB).
+- P2M: each record changes each coefficient component by at most 36 LSB of
+  Q16.16 away from ``q conj(R_n^m) 2^-eR``. The bound holds over the whole
+  input domain. It follows from the error of every rounding and constant code
+  as the recurrence carries it, and is set by term (8,7), whose diagonal chain
+  gives 35.3 LSB at the corners of the xy square. The worst case found by
+  search is 19.4 LSB, in term (8,7) at x = 131022, y = 126634, z = -130927
+  and q = 131071 (Q2.16 codes).
 - M2P: for stored words ``C_k``, the potential differs from the
   double-precision ``sum w Re(C_k 2^eR I_n^m)`` by at most
   ``2^-13 sum_k 2^shift_k (|Re C_k| + |Im C_k|) + 2^-10``, with the sum over
