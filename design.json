@@ -72,7 +72,8 @@
       "+test=fabric_reset",
       "+test=resets",
       "+test=config",
-      "+test=registers"
+      "+test=registers",
+      "+test=p2m_gap"
     ]
   },
   "spec": "doc/spec.rst",

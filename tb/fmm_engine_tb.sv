@@ -3260,6 +3260,118 @@ module fmm_engine_tb;
     check_counters();
   endtask
 
+  // TEST: P2M PAIR LAUNCHED BEHIND A LEAF-DONE STALL
+
+  // Each round sends pairs of lane 0 with leaf_done_ready low, each record ending its own leaf, and
+  // raises ready one cycle later than the round before. The last pair waits for a result entry, so
+  // its launch walks across a whole pair period behind the last issue slot of the pair before it.
+  // A calibration round held low until the lane stops gives the number of pairs that run unstalled.
+  // The launch distance is read from the last pair's first event, against one pair period per pair
+  // from the first event of the round.
+  task automatic p2m_gap_round(int pairs, int rise, output longint first_event, output longint times [$]);
+    int cycles;
+    leaf_done_ready_percent = 0;
+    clear_timing();
+    timing_capture = 1'b1;
+    for (int i = 0; i < 2 * pairs; i++)
+      send(random_record(3 * i, 1, i == 2 * pairs - 1));
+
+    // first event, held at the port
+    cycles = 0;
+    while (leaf_done_valid !== 1'b1 && cycles < 4 * PAIR_CYCLES) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (leaf_done_valid !== 1'b1)
+      error($sformatf("no leaf-done event from lane 0 within %0d cycles of the round", 4 * PAIR_CYCLES));
+    first_event = core_cycle;
+
+    while (core_cycle < first_event + rise)
+      @(negedge clk_core);
+    leaf_done_ready_percent = 100;
+    wait_results();
+    timing_capture = 1'b0;
+    times = leaf_done_time[0];
+  endtask
+
+  task automatic test_p2m_gap();
+    localparam int CALIBRATION_PAIRS = 8;
+    localparam int MARGIN = 20;
+    localparam int CHECK_EVERY = 16;
+    int leaves [$];
+    longint times [$];
+    longint first_event;
+    int burst;
+    int unstalled;
+    int base;
+    int points;
+    int distance;
+    int back_to_back;
+    int one_cycle;
+    int later;
+
+    range_leaves(leaves, 0, 2 * CALIBRATION_PAIRS);
+    foreach (leaves[i])
+      leaves[i] = 3 * leaves[i];
+    configure(MODE_P2M, 8);
+    arm_interrupts();
+    clear_leaves(leaves, SLOT_WORDS);
+    foreach (leaves[i])
+      load_leaf(leaves[i], 1 << 20);
+    exp_wait_idle();
+
+    // calibration round, held until the lane stops
+    p2m_gap_round(CALIBRATION_PAIRS, (CALIBRATION_PAIRS + 2) * PAIR_CYCLES, first_event, times);
+    burst = 1;
+    while (burst < times.size() && times[burst] - times[burst - 1] < PAIR_CYCLES / 2)
+      burst++;
+    unstalled = burst / 2;
+    $display("p2m_gap: %0d pairs ran before lane 0 stopped", unstalled);
+    if (unstalled < 1 || unstalled >= CALIBRATION_PAIRS) begin
+      error($sformatf("bench: lane 0 ran %0d of %0d pairs with leaf_done_ready low", unstalled, CALIBRATION_PAIRS));
+      return;
+    end
+    check_leaves(leaves, SLOT_WORDS);
+    while (leaves.size() > 2 * unstalled + 2)
+      void'(leaves.pop_back());
+
+    // sweep the rise of ready over a pair period ending past the stall
+    points = 0;
+    back_to_back = 0;
+    one_cycle = 0;
+    later = 0;
+    base = (unstalled - 1) * PAIR_CYCLES;
+    for (int offset = -PAIR_CYCLES - MARGIN; offset <= MARGIN; offset++) begin
+      p2m_gap_round(unstalled + 1, base + offset, first_event, times);
+      points++;
+      distance = 0;
+      if (times.size() == 2 * unstalled + 2) begin
+        distance = int'(times[2 * unstalled] - first_event) - unstalled * PAIR_CYCLES;
+        if (distance <= 0)
+          back_to_back++;
+        else if (distance == 1) begin
+          one_cycle++;
+          $display("p2m_gap: ready rose %0d cycles after the first event, the last pair launched one cycle late",
+                   base + offset);
+        end else begin
+          later++;
+        end
+      end else begin
+        error($sformatf("%0d leaf-done events from lane 0, expected %0d", times.size(), 2 * unstalled + 2));
+      end
+      if (points % CHECK_EVERY == 0 || distance == 1)
+        check_leaves(leaves, SLOT_WORDS);
+    end
+    check_leaves(leaves, SLOT_WORDS);
+    wait_batch_done();
+    check_counters();
+
+    $display("p2m_gap: %0d sweep points, last pair launched back to back in %0d, one cycle late in %0d, later in %0d",
+             points, back_to_back, one_cycle, later);
+    if (back_to_back == 0 || later == 0)
+      error("bench: the sweep did not move the last pair from a back-to-back launch to a late one");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3278,6 +3390,7 @@ module fmm_engine_tb;
       "merge_rate": test_merge_rate();
       "pair_end_reset": test_pair_end_reset();
       "open_batch": test_open_batch();
+      "p2m_gap": test_p2m_gap();
       default: error($sformatf("bench: unknown test %s", name));
     endcase
   endtask
