@@ -261,7 +261,7 @@ release:
 # CI
 # The test command: model checks, the bench and mutants through signoff, the flow through
 # global placement with its checks, and the early sign-off run on the placed database.
-.PHONY: ci model-check lane-test cdc-test
+.PHONY: ci model-check cdc-test
 ci:
 	bash scripts/ci.sh
 

@@ -10,62 +10,66 @@ ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines from one frozen netlist: the base revision and revision B (a north
 edge 7.92 um lower, at 55% starting utilization).
 
-<img src="runs/base_routed.png" width="420" alt="Base revision, final database of run skew-chain"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain">
+<img src="runs/base_routed.png" width="420" alt="Base revision, final database of run skew-chain, previous RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
 
 Base revision (left, run `skew-chain`) and revision B (right, run
-`revb-skew-chain`): cells and SRAMs of each final database (drawn by the
-final stage, flow/picture.py).
+`revb-skew-chain`): cells and SRAMs of each final database of the previous
+RTL (drawn by the final stage, flow/picture.py).
 
-Revision B is **signed off** on its final database with the clock skew
-stage in the chain. The base revision's new final database is **not signed
-off**: its whole sign-off run passed every item but `rtl`.
+**Neither revision is signed off on the current RTL.** The RTL changed at
+commit ce5a1e2 to mend two faults, each caught by a new test that fails on
+the previous RTL: a P2M pair that launched exactly one cycle after the last
+issue slot lost its term-0 read to the earlier pair's term-44 write in bank
+0, and either reset could change the data of an open transfer in the
+configuration or status crossing. The layout of this RTL (runs
+`repair-layout` and `revb-repair-layout`, runs/repair-layout.rst) had
+reached detailed route on the base and global route on revision B when this
+README was written, so none of its final figures exist yet.
 
-- Base revision: run `skew-chain` (runs/skew-chain.rst): `make final
-  VARIANT=base` and `signoff run --record` at commit aad04fe: SIGNOFF FAIL,
-  27 passed, failed `rtl` (the register match of the final netlist against
-  the RTL left 94 registers without a partner and 1,089 points unproved);
-  `equiv`, which proves the final netlist against the synthesized netlist,
-  passed in the same run, and so did the gate-level bench. Setup +2.7 ps at
-  SS, hold +3.4 ps at FF. An `--only rtl` run on the same database
-  afterwards, on an otherwise idle machine, passed `rtl` (829 s); a whole
-  run has not been repeated. The base was last signed off in run
-  `eco-cross` (runs/base-eco-cross.rst), on the final database without the
-  clock skew stage, which `make final` no longer builds.
-- Revision B: run `revb-skew-chain` (runs/skew-chain.rst): `make final
-  VARIANT=revb` and the steps of `make signoff VARIANT=revb` at commit
-  aad04fe, SIGNOFF PASS, 29 passed; setup +10.0 ps at SS, hold +2.0 ps at SS.
+The figures in the table below are those of the previous RTL (rtl/ of
+commit c47dd76), built and signed off at commit aad04fe, unless a row names
+this RTL:
 
-Release 1.0 (tag `release-1.0`) was made on the final databases before the
-clock skew stage joined the chain (runs `eco-cross` and `revb-signoff`): the
-release runs of the sign-off command on both ended in SIGNOFF PASS
-(runs/release-1.0.rst): run `base-release-2` (29 passed) and run
+- Base revision, run `skew-chain` (runs/skew-chain.rst): SIGNOFF FAIL with
+  27 items passed and `rtl` failed (the register match left 94 registers
+  without a partner). An `--only rtl` run on the same database passed. The
+  base was last signed off in run `eco-cross` (runs/base-eco-cross.rst).
+- Revision B, run `revb-skew-chain` (runs/skew-chain.rst): SIGNOFF PASS, 29
+  passed; setup +10.0 ps at SS, hold +2.0 ps at SS.
+
+Release 1.0 (tag `release-1.0`) was made on the previous RTL's final
+databases before the clock skew stage joined the chain (runs `eco-cross` and
+`revb-signoff`): the release runs of the sign-off command on both ended in
+SIGNOFF PASS (runs/release-1.0.rst): run `base-release-2` (29 passed) and run
 `revb-release` (30 passed), under which the bench alone catches 27 of 30 and
-18 of 20 mutants against bars of 85% and 70%. The release runs have not been
-repeated on the new final databases.
+18 of 20 mutants against bars of 85% and 70%.
 
-Open: the base's `rtl` item on its new final database (above). Skew within
-a lane, an own check of the plan (30 ps), misses on lane 0 at SS on the base
-(34.4 ps, 4.4 over) and on lanes 0 and 1 of revision B (67.9 and 34.1 ps at
-SS; lane 0 at every corner)
-(signoff/pending and Status below). It is not a sign-off item. A
-clean-checkout `make signoff` of both revisions has not been timed as one
-run (see Running it).
+Open (Status below, each in signoff/pending where it is a target): the
+layout and sign-off of this RTL on both revisions; the base die, which at
+the required 50% starting utilization is 36,167.2 um2 against the locked
+35,704 um2; skew within a lane (30 ps); port-register skew (30 ps, the
+specification's figure); and the wall time of a clean-checkout `make
+signoff`.
 
-RTL freeze: the RTL is frozen at commit c47dd76 (the files of rtl/ have not
-changed since). From here an RTL change needs a reason from a report, a
-review or a failing test, and coverage runs in CI.
+RTL: changed at commit ce5a1e2 (the P2M launch and the two crossings), after
+the freeze at commit c47dd76. The files of rtl/ have not changed since. An
+RTL change needs a reason from a report, a review or a failing test, and
+coverage runs in CI.
 
 ## Targets and results
 
 Base figures come from run `skew-chain` and revision B figures from run
 `revb-skew-chain` (runs/skew-chain.rst, runs/runs.csv), both at commit
-aad04fe, unless the row names another: the final database of each is built
-from the threshold-swapped database of its ECO round (runs `eco-cross` and
-`revb-eco`) through the clock skew stage, the last-repairs stage, fill and
-GDS, then signed off with `signoff run --record` and measured by the own
-checks. Rows marked with an older run were not measured again on the new
-databases. Run `function` is `signoff run --only
-lock,design,bench,coverage,mutants` at commit 86ecf55.
+aad04fe on the previous RTL, unless the row names another: the final
+database of each is built from the threshold-swapped database of its ECO
+round (runs `eco-cross` and `revb-eco`) through the clock skew stage, the
+last-repairs stage, fill and GDS, then signed off with `signoff run
+--record` and measured by the own checks. Rows marked with an older run were
+not measured again on those databases. Rows marked "this RTL" come from the
+runs `repair-layout` and `revb-repair-layout` (runs/repair-layout.rst) at
+commit ce5a1e2 or later, which had not reached a final database. Run
+`function` is `signoff run --only lock,design,bench,coverage,mutants` at
+commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
@@ -77,7 +81,7 @@ figures).
 | Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
 | Clock-pin slew at TT | at most 60 ps | passes; 47.1 ps worst in run `eco-cross`, not read again | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
-| Port-register skew | 5% of the period or 30 ps | passes; in run `eco-cross` 45.0 ps clk_core at SS (limit 62.5), 33.4 ps clk_fabric (limit 125), not read again | passes; in run `revb-signoff` 55.0 ps clk_core, 16.8 ps clk_fabric at SS, not read again | signoff `clocks` |
+| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | open: 45.0 ps clk_core at SS in run `eco-cross` (signoff `clocks`, whose bar is 62.5 ps), 33.4 ps clk_fabric; this RTL, clock tree on placement estimates at SS: 45.3 ps clk_core over 893 registers, 24.2 ps clk_fabric | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`) | own `check_clocks.tcl`, signoff `clocks` |
 | Skew within a lane | 30 ps | 34.4 / 24.8 / 29.2 ps SS, 26.7 / 21.3 / 22.4 TT, 25.4 / 19.8 / 18.6 FF (lanes 0 / 1 / 2); open, lane 0 at SS only (52.4 / 27.1 / 32.6 at SS in run `eco-cross`) | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
 | SRAM clock lead at FF | at least 50 ps | 72.9 ps least (front end), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
 | Clock insertion, clk_core | about 300 ps | 413.9 ps mean at SS (356.8 to 445.1), 299.8 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
@@ -89,10 +93,10 @@ figures).
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
 | Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 87,529 at placement, before the tree; 95,329 in the final database (taps, fill and SRAMs aside) | 93,756 in the final database | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 95,329 in the final database (taps, fill and SRAMs aside); this RTL: 89,879 at placement, before the tree | 93,756 in the final database | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | 14 | netlist |
-| Starting utilization | 50% base, 55% revision B | 50.00% | 54.99% | own `check_floorplan.tcl` |
-| Outline | die at most 35,704 um2 (base); revision B goal 33,604.5 um2 | 35,703.9 um2 | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
+| Starting utilization | 50% base, 55% revision B | this RTL: 50.00% | this RTL: 54.98% | floorplan log, own `check_floorplan.tcl` |
+| Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 34,028.5 um2 | open: this RTL at 50%: 36,167.2 um2 (266.814 x 135.552 um); previous RTL 35,703.9 um2 | this RTL at 55%: 34,028.4 um2 (266.814 x 127.536 um); previous RTL 33,604.4 um2 | floorplan log, signoff `goals` |
 | SLVT share | at most 28% of instances | 19.91%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
 | Coverage | 90% of lines and branches | 99.822%, 99.749% | 99.822%, 99.749% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; the bench alone 27 of 30 and 18 of 20, which binds at a release | the same | signoff `mutants` |
@@ -108,11 +112,15 @@ included). The requirements accept 3 to 5 lanes, with throughput in
 proportion, and ask for about 50,000 instances, so `LANES` is 3, the count
 nearest that figure. Three lanes give three interactions per 90 cycles and 14
 SRAMs. The planned size of about 50,000 was an estimate, and the
-specification now plans the block from the frozen RTL's synthesis
+specification now plans the block from the RTL's synthesis
 (build/base/reports/synth_hierarchy.txt, written before the lanes are
-flattened): 21,059 to 23,061 cells a lane and 14,774 of shared logic, 81,630
+flattened): 23,077 to 23,386 cells a lane and 14,734 of shared logic, 84,089
 cells flat, and about 90,000 to 100,000 instances once placed with taps, port
-buffers, the clock tree and hold buffers. Nothing was padded or cut.
+buffers, the clock tree and hold buffers. Nothing was padded or cut. The
+previous RTL's synthesis had 21,059 to 23,061 cells a lane and 81,630 flat.
+The lanes are the same RTL, and the 2,018 cells that lane 2 gained come from
+its logic mapping (more NAND, NOR and OAI cells in place of XOR2 and MAJ
+cells), not from the mends.
 
 ## Running it
 
@@ -188,6 +196,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 - IR drop map: `python3 scripts/ir_map.py VOLTAGES.csv MAP.png --supply 0.7`
   on the voltage table of a sign-off run.
 - Model checks: `python3 model/check_model.py`
+- Crossing testbench: `make cdc-test` (Verilator, in CI; `CDC_RTL` names
+  other copies of the two crossings)
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
@@ -199,9 +209,9 @@ committed files.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking testbench and its bit-exact reference |
 | model/ | reference model, range analysis, error bounds, constant generator |
-| tests/ | golden cases written by the model, the lane testbench |
+| tests/ | golden cases written by the model, the crossing testbench, the lane testbench (not run by any target) |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, final and view scripts |
+| flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, final and view scripts; flow/previous_layout/ holds the reroute lists of the previous layouts, read by the stages at commit aad04fe |
 | scripts/ | own measurements (floorplan, scan, Vt, clocks, pins), simulation scripts, pin tables, IR map |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, arithmetic, design review, integration notes |
@@ -209,11 +219,31 @@ committed files.
 
 ## Status
 
-Closed:
+Closed (an item on a layout names its run; every such run is of the
+previous RTL, rtl/ of commit c47dd76):
 
 - Specification, interface and arithmetic, with the model's range analysis
-  and error bounds, and the planned size corrected from synthesis.
-- RTL at full size, `LANES` = 3, frozen at commit c47dd76.
+  and error bounds, and the planned size corrected from synthesis. The P2M
+  error bound is 36 LSB a record and component, proved over the whole input
+  domain by the model check's interval analysis (35.3 LSB at term (8,7)),
+  with 19.4 LSB the worst case found by search.
+- RTL at full size, `LANES` = 3, frozen at commit c47dd76 and changed at
+  commit ce5a1e2 for two faults (runs/repair-layout.rst):
+  - P2M: a pair never launches in the first cycle after the last issue slot
+    (the only distance at which its term-0 read in bank 0 falls on the
+    earlier pair's term-44 write); back-to-back pairs still take 180 cycles.
+    The bench's `p2m_gap` run fails on the previous RTL and passes.
+  - Crossings: the configuration word and its final flag change only with a
+    send, the idle word goes out as an ordinary transfer after a fabric
+    reset, the status snapshot is neither cleared by a core reset nor
+    answered by its acknowledge clear. The crossing testbench (`make
+    cdc-test`, in CI) sweeps each reset over every fabric cycle of a
+    transfer at eight clock phases, fails on the previous RTL (566 stability
+    failures) and passes.
+- LEF abstract: obstructions on M1 to M8 (M8 carries the block's mesh), M9
+  open for the supply pins. The view script stops if the tool's abstract
+  lacks any of them (it stopped on the floorplan database, which has shapes
+  on M1 to M4 only).
 - Testbench written from the specification, with six extra runs that
   catch every mutant of the last draw (30 of 30, 20 of 20 in control);
   coverage and mutants meet their bars, and coverage runs in CI. Each
@@ -288,48 +318,41 @@ Closed:
   modes, Liberty at SS, TT and FF, each corner in a session of its own), and
   `make views VARIANT=base` wrote every view from the final database of run `skew-chain` (the same set). Views are not committed.
 
-Open (each item stands in signoff/pending):
+Open (each target stands in signoff/pending):
 
-- Base revision, `rtl` on the final database of run `skew-chain` (commit
-  aad04fe): SIGNOFF FAIL with 27 items passed. The item matched the final
-  netlist's registers to the RTL's and left 20 of the netlist and 74 of the
-  RTL without a partner (the merged `tag[8]`, `u_mac.select_q` and
-  `done_pending[1]` registers of each lane and three unnamed ones), so 634
-  points were unmatched, 455 undecided and one (`gen_lane[2].u_lane.
-  done_pending[1]`, one of the unpartnered registers) reported as differing.
-  In the same run `equiv` proved every register of the final netlist against
-  the synthesized netlist, which `rtl` had matched to the RTL in run
-  `eco-cross`, and revision B's run of `rtl` on its final netlist from the
-  same synthesized netlist passed. The run had four cores beside a detailed
-  route. `signoff run --only rtl` on the same database afterwards, with the machine otherwise idle and 14 cores, passed `rtl` (829 s; every register matched, 11,346 of 11,820 next states proved and the other 474 points on 20,000 random cycles of 64 runs, 0 differences), so the item's outcome differed between two runs on the same files; an `--only` run is no sign-off. The cause is not known; the base is not signed
-  off on this database until a whole run passes.
-
-- Skew within a lane (own check, 30 ps), on the signed-off final databases
-  (runs/skew-chain.rst): the base (run `skew-chain`) reads 34.4 / 24.8 / 29.2 ps at SS, 26.7 / 21.3 / 22.4 at TT and 25.4 / 19.8 / 18.6 at FF, so only lane 0 misses, at SS, by 4.4 ps (52.4 / 27.1 / 32.6 at SS in run `eco-cross`). The stage's earlier base run read lane 0 at 25.7 ps with ten registers moved onto gated leaves, which changed their function; in this run those registers stay on leaves of the ungated root shared with another lane. Revision B (run `revb-skew-chain`)
-  reads 67.9 / 34.1 / 26.7 ps at SS, 48.9 / 25.0 / 19.9 at TT and 41.7 /
-  22.1 / 17.0 at FF (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`). This
-  check is the plan's, not a sign-off item, and it does not stop SIGNOFF
-  PASS. Cause (runs/eco-skew.rst): the ECO round's skew repair puts BUFx2
-  delay stages where a leaf driver stands, and its slew repair then moves the
-  driver to the centre of its registers, so the stage drives the long wire
-  (eight such stages on revision B, 41 to 50 um, and four on the base, 22 to
-  48 um, all in lane 0). The clock skew stage, now in the chain, gives those
-  stages a stronger buffer and rebalances the leaves on extracted wires.
-  Earlier attempts: leaf balance and scan order at the clock tree
-  (runs/base-closure.rst), the ECO stage's skew repair on extracted wires
-  (runs/base-skew-eco.rst, runs/base-eco-route.rst), its second pass on
-  estimated wires (runs/base-eco-estimate.rst), and the clock skew stage's
-  runs (runs/eco-skew.rst). What limits revision B's lane 0: its latest
-  leaves are stages that the skew stage added at the corner where the second
-  particle buffer meets its bank, which came out later once routed than
-  their estimates, and its earliest are lane-0 registers on leaves of the
-  ungated root shared with lane 1 (``clkbuf_leaf_67``, 72 to 74 and others)
-  with no lane-0 leaf of the same clock source within 30 um. The skew
-  stage's first chained runs had moved such registers onto gated leaves of
-  their own lane, which changed their function; the sign-off run's `equiv`
-  found it (14 registers a revision), and the stage now refuses such moves
-  and checks every register's clock source. Closing lane 0 of revision B
-  would need placement of those registers beside a leaf of their own lane,
-  or a leaf of their own, at the clock tree stage.
+- Layout and sign-off of the current RTL (commit ce5a1e2 and later), both
+  revisions (runs/repair-layout.rst). The stages reached are listed there.
+  Until the final databases exist, no figure of this RTL's layout beyond
+  global route is known, and neither revision is signed off on it.
+- Base die area (`fmm_engine-base:goals:die_area_um2`): the locked outline
+  (die at most 35,704 um2) was fixed at RTL freeze from the previous
+  netlist's 11,380 um2 of cells at 50% starting utilization. This RTL enters
+  floorplan with 11,605.9 um2, and the required 50% gives a die of 36,167.2
+  um2, 1.3% over. The flow keeps the required utilization, so the base's
+  sign-off run cannot pass `goals` against the locked figure, which no longer
+  states the requirement.
+- Port-register skew (own check in scripts/check_clocks.tcl, 30 ps from the
+  clock's mean arrival at every corner, the specification's budget). The
+  previous RTL's signed-off databases read 45.0 ps (base, run `eco-cross`)
+  and 55.0 ps (revision B, run `revb-signoff`) on clk_core at SS, judged in
+  the sign-off command against its own bar of 62.5 ps. This RTL's base clock
+  tree reads 45.3 ps at SS on placement estimates. No stage yet places port
+  registers near the mean arrival.
+- Skew within a lane (own check, 30 ps). On the previous RTL's final
+  databases at SS: base 34.4 / 24.8 / 29.2 ps for lanes 0 / 1 / 2 (run
+  `skew-chain`), revision B 67.9 / 34.1 / 26.7 ps (run `revb-skew-chain`).
+  Cause (runs/eco-skew.rst, runs/skew-chain.rst): the ECO round's skew
+  repair puts BUFx2 delay stages where a leaf driver stands, and its slew
+  repair then moves the driver, so the stage drives a long wire. The clock
+  skew stage resizes those stages and rebalances the leaves on extracted
+  wires. Revision B's lane 0 is then bound by stages at the corner where the
+  second particle buffer meets its bank and by lane-0 registers on ungated
+  leaves shared with lane 1, with no lane-0 leaf of the same clock source
+  within 30 um. Closing it would need those registers placed beside a leaf
+  of their own lane at the clock tree stage.
+- The base's last whole sign-off run on the previous RTL (run `skew-chain`)
+  failed `rtl` while an `--only rtl` run on the same database passed
+  (runs/skew-chain.rst). The cause is not known, so a whole run on this
+  RTL's final database may show it again.
 - A clean-checkout run of `make signoff` for both revisions has not been
   timed as one command (see Running it).
