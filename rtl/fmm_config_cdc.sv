@@ -102,7 +102,14 @@ module fmm_config_cdc (
 
   always_ff @(posedge held_clk) begin
     held <= fabric_config;
-    held_final <= send_final;
+  end
+
+  // The final flag stays off the clock gate, because test_mode opens every gate and would
+  // then clear it in the core's copy.
+  always_ff @(posedge clk_fabric) begin
+    if (send) begin
+      held_final <= send_final;
+    end
   end
 
   // CORE SIDE
