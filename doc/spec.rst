@@ -89,8 +89,8 @@ planned 50,000 instances, and three lanes come nearest that figure.
 
 The planned size of about 50,000 instances was an estimate, and it is
 corrected here from the synthesis of the RTL (its hierarchy report, before
-the lanes are flattened): 23,077 to 23,386 cells for each lane and 14,734 for
-the shared logic, 84,089 cells in all after flattening. Placement
+the lanes are flattened): 21,847 to 23,386 cells for each lane and 14,509 for
+the shared logic, 82,625 cells in all after flattening. Placement
 adds the taps, port buffers and repair buffers, and the clock tree and hold
 repair add more, so the block is planned at about 90,000 to 100,000 placed
 instances at three lanes.
@@ -264,9 +264,11 @@ about 2:1 with the long side east-west.
 - West zone: the two particle buffers against the north edge, the west one
   mirrored against the west edge and the east one unmirrored, so that their
   pins face one shared channel that holds the front end.
-- With 11,606 um^2 of cells entering floorplan (84,089 cells after scan
-  substitution), 50% gives a core of 262.5 x 131.2 um in the base revision
-  and a north edge 8.0 um lower in revision B (55%).
+- The outline was fixed at RTL freeze for 11,380 um^2 of cells entering
+  floorplan, where 50% gave a core of 260.8 x 130.4 um in the base revision
+  and a north edge 7.9 um lower in revision B (55%). The current netlist
+  enters with 11,463 um^2 (82,625 cells after scan substitution), which is
+  50.4% and 55.4% in that outline.
 - Lanes as columns from west to east, each with two banks against the north
   edge and two against the south edge, each pair mirrored so that its pins
   face the lane's middle channel.

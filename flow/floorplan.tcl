@@ -39,15 +39,12 @@ proc snap_up {value grid} {
 }
 
 # CORE SIZE
-# The height is kept on the M4 pitch, so that north macros flush with the top edge have their
-# pins on tracks. Revision B keeps the base width and lowers the north edge.
-set m4_pitch 0.048
+# The outline stays as fixed at RTL freeze, and the floorplan check holds the netlist's starting
+# utilization in it to the targets. Revision B keeps the base width and lowers the north edge.
 set site_width 0.054
-set base_free [expr {$cell_area / [dict get $utilization base]}]
-set base_height [snap [expr {sqrt(($macro_area + $base_free) / $aspect)}] $m4_pitch]
-set core_width [snap [expr {($macro_area + $base_free) / $base_height}] $site_width]
-set revb_free [expr {$cell_area / [dict get $utilization revb]}]
-set revb_height [snap [expr {($macro_area + $revb_free) / $core_width}] $m4_pitch]
+set core_width [dict get $outline width]
+set base_height [dict get $outline base]
+set revb_height [dict get $outline revb]
 set core_height [expr {$variant eq "revb" ? $revb_height : $base_height}]
 
 set core_x0 $core_margin

@@ -18,7 +18,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
 # FLOORPLAN
 set utilization [dict create base 0.50 revb 0.55]
 set utilization_tolerance 0.005
-set aspect 2.0                           ;# core width over height, base
+# Core of the outline fixed at RTL freeze, in um: sized for the targets above from that netlist's
+# 11,380 um2 of cells, about 2:1, with heights on the M4 pitch so that north macros flush with
+# the top edge have their pins on tracks.
+set outline [dict create width 260.766 base 130.368 revb 122.448]
 set core_margin 2.16                     ;# die edge to core edge, all sides
 set front_channel 10.0                   ;# between the particle buffers
 set east_zone 8.0                        ;# least width east of the last lane

@@ -71,6 +71,11 @@ set target [dict get $utilization $variant]
 result utilization [expr {abs($start_utilization - $target) <= $utilization_tolerance}] \
   [format "%.2f%%" [expr {100 * $start_utilization}]] \
   [format "%.1f%% +/- %.1f" [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+set width [dict get $outline width]
+set height [dict get $outline $variant]
+result outline [expr {abs($core_x1 - $core_x0 - $width) < 1e-6 && abs($core_y1 - $core_y0 - $height) < 1e-6}] \
+  [format "core %.3f x %.3f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]] \
+  [format "%.3f x %.3f um, fixed at RTL freeze" $width $height]
 
 # MACROS
 # Each macro is R0 or MY, inside the core, on the site grid in x and the M4 track grid in y,
@@ -201,11 +206,10 @@ result through_bus_heights [expr {[llength $bad] == 0}] [faults $bad "of 256 bit
 
 # MACRO CLEARANCE IN BOTH OUTLINES
 # A west, east or south pin must not face a macro that stands against its edge, by at least the
-# pin clearance. The other revision differs only in its north edge, which sits where its own
-# starting utilization is met, and the north macros move with that edge.
+# pin clearance. The other revision differs only in its north edge, and the north macros move
+# with that edge.
 set other [expr {$variant eq "base" ? "revb" : "base"}]
-set core_width [expr {$core_x1 - $core_x0}]
-set other_height [expr {($macro_area + $start_area / [dict get $utilization $other]) / $core_width}]
+set other_height [dict get $outline $other]
 set shift [expr {$core_y1 - ($core_y0 + $other_height)}]
 set outlines {}
 foreach macro $macros {

@@ -13,18 +13,19 @@ odb = "build/revb/$stage.odb"
 gds = "build/revb/6_final.gds"
 
 # OUTLINE
-# Same core width as the base (262.494 um) and a core height of 123.216 um for 55% starting
-# utilization, with the 2.16 um margin on every side: a die of 266.814 x 127.536 um.
+# The outline fixed at RTL freeze: the base's core width (260.766 um) and a core height of
+# 122.448 um, sized then for 55% starting utilization, with the 2.16 um margin on every side, a
+# die of 265.086 x 126.768 um.
 [[goal]]
 figure = "die_area_um2"
-max = 34028.5
+max = 33604.5
 
 # BASE LAYOUT
 [frozen]
 start = "build/base/$stage.odb"
 keep = ["ports", "pin_order", "pins"]
 except = ["leaf_done_valid", "leaf_done_ready", "leaf_done_leaf*", "irq"]
-reason = "The north edge is 8.016 um lower, so the north pins keep their order, layer, shape and x and move down with it. Outline, placement and clock tree are not kept, because revision B is placed and routed again in its own outline."
+reason = "The north edge is 7.92 um lower, so the north pins keep their order, layer, shape and x and move down with it. Outline, placement and clock tree are not kept, because revision B is placed and routed again in its own outline."
 
 [power]
 # Feed points on the M9 straps at a 40 um pitch for each rail, printed by flow/power_sources.tcl
