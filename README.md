@@ -79,7 +79,7 @@ figures).
 | Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
 | Clock-pin slew at TT | at most 60 ps | passes; 47.1 ps worst in run `eco-cross`, not read again | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
-| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | open: 45.0 ps clk_core at SS in run `eco-cross` (signoff `clocks`, whose bar is 62.5 ps), 33.4 ps clk_fabric; this RTL, clock tree on placement estimates at SS: 45.3 ps clk_core over 893 registers, 24.2 ps clk_fabric | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`) | own `check_clocks.tcl`, signoff `clocks` |
+| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | open: 45.0 ps clk_core at SS in run `eco-cross` (signoff `clocks`, whose bar is 62.5 ps), 33.4 ps clk_fabric; this RTL, clock tree before the ECO round, placement estimates at SS: 120.2 ps clk_core over 892 registers, 25.4 ps clk_fabric | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`); this RTL, as for the base: 69.8 and 14.7 ps | own `check_clocks.tcl`, signoff `clocks` |
 | Skew within a lane | 30 ps | 34.4 / 24.8 / 29.2 ps SS, 26.7 / 21.3 / 22.4 TT, 25.4 / 19.8 / 18.6 FF (lanes 0 / 1 / 2); open, lane 0 at SS only (52.4 / 27.1 / 32.6 at SS in run `eco-cross`) | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
 | SRAM clock lead at FF | at least 50 ps | 72.9 ps least (front end), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
 | Clock insertion, clk_core | about 300 ps | 413.9 ps mean at SS (356.8 to 445.1), 299.8 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
@@ -91,7 +91,7 @@ figures).
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
 | Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 95,329 in the final database (taps, fill and SRAMs aside); this RTL: 89,879 at placement, before the tree | 93,756 in the final database | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 95,329 in the final database (taps, fill and SRAMs aside); this RTL: 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | this RTL: 50.36% in the outline fixed at RTL freeze (previous RTL 50.00%) | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 33,604.5 um2 | 35,703.9 um2, the outline fixed at RTL freeze (flow/settings.tcl) | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
@@ -327,8 +327,9 @@ Open (each target stands in signoff/pending):
   clock's mean arrival at every corner, the specification's budget). The
   previous RTL's signed-off databases read 45.0 ps (base, run `eco-cross`)
   and 55.0 ps (revision B, run `revb-signoff`) on clk_core at SS, judged in
-  the sign-off command against its own bar of 62.5 ps. This RTL's base clock
-  tree reads 45.3 ps at SS on placement estimates. No stage yet places port
+  the sign-off command against its own bar of 62.5 ps. This RTL's clock
+  trees read 120.2 ps (base) and 69.8 ps (revision B) at SS on placement
+  estimates, before the ECO round's skew repair. No stage yet places port
   registers near the mean arrival.
 - Skew within a lane (own check, 30 ps). On the previous RTL's final
   databases at SS: base 34.4 / 24.8 / 29.2 ps for lanes 0 / 1 / 2 (run
