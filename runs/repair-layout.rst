@@ -1,0 +1,109 @@
+Runs repair-layout and revb-repair-layout: the repaired RTL laid out again
+=========================================================================
+
+Commit ce5a1e2 changes the RTL for two faults. Both revisions are laid out again from its
+synthesis with the flow as it stood (route, ECO round, threshold swap, clock skew stage, last
+repairs, final), one detailed route at a time on eight threads, the other stages on four.
+
+P2M launch one cycle after the last issue slot
+----------------------------------------------
+
+In P2M the MAC reads a term at tag stage 9 and writes its sum at stage 12. Terms 44 and 0 share
+bank 0. If the earlier pair's particle a reads term 44 in cycle t, its writes fall in t + 3 and
+t + 5 (particle b), and the next pair's term-0 reads fall in t + 4 + d and t + 6 + d, where d is
+the number of cycles between the last issue slot and the launch. At d = 1 the read meets b's
+write, the bank controller gives the bank to the write and drops the read, and the capture
+register takes the macro's output of the write cycle. Word 0 of the next pair's slot is then
+written with a sum on a wrong base. The launch allowed any d once ``running`` had dropped.
+
+Fix (rtl/fmm_lane.sv): a register marks the cycle after a last issue slot that no P2M pair
+followed at once, and no P2M pair launches in it. d is then 0 or at least 2, and back-to-back
+pairs keep their 180 cycles (bench ``workload``: 90.0 cycles per interaction in P2M and M2P).
+The stall count is unchanged: it counts cycles in which a pair waits for its result entry.
+
+Crossings under either reset
+----------------------------
+
+- Configuration (rtl/fmm_config_cdc.sv): a fabric reset cleared ``held`` and ``held_final``
+  while a transfer could be open, so the core could load a mix of written bits and zeros with
+  ``config_final`` at 1. The word and its final flag now change only with a send, which waits
+  for an idle channel. The request is no longer set by the fabric reset; the reset marks the
+  reset word as written, so it is sent as an ordinary transfer after the release. While the
+  fabric sees a core reset, the request follows the synchronized acknowledge, so the channel is
+  idle when the core leaves the reset and the current word is sent again.
+- Status (rtl/fmm_status_cdc.sv): a core reset cleared ``snapshot`` while the fabric could be
+  copying it. The snapshot now changes only with the acknowledge, on a request, and no snapshot
+  is taken in a core reset. Clearing the acknowledge in a core reset would look like an answer
+  and give a second copy of a snapshot whose events were delivered, so the fabric takes no copy
+  while it sees a core reset, and the core clears the acknowledge only once the fabric's view of
+  the reset has come back through a synchronizer. That clear also gives the acknowledge a value
+  after power-up. Synthesis merges the status crossing's synchronizer of the core reset with
+  the configuration crossing's, so ``u_config_cdc.core_out_of_reset`` is the listed source of
+  the synchronizer back into the core (``crossings`` 7 of 7 on the base clock-tree database).
+
+Tests
+-----
+
+- Bench run ``p2m_gap`` (tb/fmm_engine_tb.sv): pairs of lane 0 at order 8, every record ending
+  its own leaf, behind a leaf-done stall. A calibration round finds how many pairs run with
+  ``leaf_done_ready`` low (3), then 221 rounds raise it one cycle later each time, so the last
+  pair's launch walks over a pair period behind the last issue slot of the pair before it. Every
+  word of the eight touched slots is compared with the reference model. On the lane of commit
+  497cf96 it fails::
+
+    p2m_gap: ready rose 338 cycles after the first event, the last pair launched one cycle late
+    ERROR 223895.625 ns: expansion read of lane 0 slot 6 word 0: expected fff6154dffeefeae, seen 0008fa7bfffe250b
+
+  On this RTL it passes in 3.3 s::
+
+    p2m_gap: 221 sweep points, last pair launched back to back in 178, one cycle late in 0, later in 43
+
+  It reaches the one-cycle launch through the leaf-done stall only. Records or setup that become
+  ready one cycle late are not driven, since a gap inside one 256-record buffer is too slow to
+  sweep, and only lane 0 and one seed run.
+- Crossing testbench (tests/cdc/fmm_cdc_tb.sv, ``make cdc-test``, in CI): both crossings alone,
+  at eight phases of the fabric clock against the core clock, each reset at its minimum length
+  swept over every fabric cycle of a configuration transfer (from four cycles before the send to
+  three after the final copy's acknowledge, with the core's apply held off 0, 6 or 12 cycles)
+  and of a status snapshot. It checks that ``held`` and ``held_final`` hold still from each
+  request toggle until the core's acknowledge, and ``snapshot`` from each acknowledge toggle
+  until the fabric's copy, and after each reset the word applied, ``config_final``,
+  ``cfg_pending`` with two refreshes, the copies' age and value, and that no event is delivered
+  twice::
+
+    cdc: 1551 sweep points over 8 phases, 4272 configuration and 82683 status transfers checked, 3912 events raised (2633 clean), 3509 delivered, 403 lost near a reset
+    cdc: failures by check: configuration stability 0, status stability 0, sweep 0, function 0, bench 0
+    BENCH PASS
+
+  With the crossings of commit 497cf96 (``CDC_RTL=...``) it fails: 255 configuration stability
+  failures (176 under a fabric reset, 79 under a core reset, the cleared ``held_final``) and 311
+  status stability failures, all under a core reset. It is a zero-delay simulation, so it shows
+  the data change that allows a mixed load, not the mixed load itself. Resets are at their
+  minimum length only, and power-up is not swept.
+
+Outline
+-------
+
+The floorplan sized the core from the cell area entering it. The synthesis of commit ce5a1e2
+entered with 11,605.9 um2 of cells (84,089 cells), against 11,380 um2 (81,630) for the previous
+RTL, since lane 2 mapped to 23,077 cells where it had 21,059. The three lanes are the same RTL,
+and the difference was in the logic mapping (more NAND2, NOR2, OAI21 and AOI21 cells, fewer XOR2
+and MAJ cells), not in the mended logic. Removing the unused ``LANE`` parameter, so that the
+lanes might share one mapping, gave the same counts. At 50% that netlist needed a die of
+36,167.2 um2, over the locked 35,704 um2, and its first base detailed route was stopped.
+
+The synthesis of commit d61e2d4, whose only further change is the final flag's register in the
+configuration crossing, maps lane 0 to 21,847 cells (from 23,086), 82,625 cells and 11,462.8 um2
+in all. A lane's mapping thus moves by up to 1,500 cells with small changes elsewhere in the
+netlist. Sized at 50% this netlist would still need 35,873.2 um2. The outline was fixed at RTL
+freeze, and chip integration plans with it, so the floorplan now keeps it (flow/settings.tcl,
+``outline``), and the floorplan check holds the starting utilization in it to the targets within
+their 0.5-point tolerance and checks the core against the fixed outline::
+
+  floorplan: base core 260.766 x 130.368 um, cells 11462.8 um2, macros 11235.8 um2, utilization 50.36%
+  floorplan: revb core 260.766 x 122.448 um, cells 11462.8 um2, macros 11235.8 um2, utilization 55.39%
+
+A later netlist more than about 1% larger than the previous RTL's would break the tolerance in
+revision B first (55.5%). The pin tables generated from both power-grid databases equal those
+of the previous layouts, and flow/power_sources.tcl prints the same M9 feed points.
+

@@ -17,7 +17,7 @@ Base revision (left, run `skew-chain`) and revision B (right, run
 RTL (drawn by the final stage, flow/picture.py).
 
 **Neither revision is signed off on the current RTL.** The RTL changed at
-commit ce5a1e2 to mend two faults, each caught by a new test that fails on
+commits ce5a1e2 and d61e2d4 to mend two faults, each caught by a new test that fails on
 the previous RTL: a P2M pair that launched exactly one cycle after the last
 issue slot lost its term-0 read to the earlier pair's term-44 write in bank
 0, and either reset could change the data of an open transfer in the
@@ -49,8 +49,10 @@ layout and sign-off of this RTL on both revisions; skew within a lane (30
 ps); port-register skew (30 ps, the specification's figure); and the wall
 time of a clean-checkout `make signoff`.
 
-RTL: changed at commit ce5a1e2 (the P2M launch and the two crossings), after
-the freeze at commit c47dd76. The files of rtl/ have not changed since. An
+RTL: changed at commits ce5a1e2 (the P2M launch and the two crossings) and
+d61e2d4 (the configuration crossing's final flag, off the clock gate, for
+test mode), after the freeze at commit c47dd76. The files of rtl/ have not
+changed since. An
 RTL change needs a reason from a report, a review or a failing test, and
 coverage runs in CI.
 
@@ -65,7 +67,7 @@ last-repairs stage, fill and GDS, then signed off with `signoff run
 --record` and measured by the own checks. Rows marked with an older run were
 not measured again on those databases. Rows marked "this RTL" come from the
 runs `repair-layout` and `revb-repair-layout` (runs/repair-layout.rst) at
-commit ce5a1e2 or later, which had not reached a final database. Run
+commit 37bef24 or later, which had not reached a final database. Run
 `function` is `signoff run --only lock,design,bench,coverage,mutants` at
 commit 86ecf55.
 Figures on paths that touch an SRAM rest on its typical-only view and are
@@ -227,7 +229,7 @@ previous RTL, rtl/ of commit c47dd76):
   domain by the model check's interval analysis (35.3 LSB at term (8,7)),
   with 19.4 LSB the worst case found by search.
 - RTL at full size, `LANES` = 3, frozen at commit c47dd76 and changed at
-  commit ce5a1e2 for two faults (runs/repair-layout.rst):
+  commits ce5a1e2 and d61e2d4 for two faults (runs/repair-layout.rst):
   - P2M: a pair never launches in the first cycle after the last issue slot
     (the only distance at which its term-0 read in bank 0 falls on the
     earlier pair's term-44 write); back-to-back pairs still take 180 cycles.
@@ -319,7 +321,7 @@ previous RTL, rtl/ of commit c47dd76):
 
 Open (each target stands in signoff/pending):
 
-- Layout and sign-off of the current RTL (commit ce5a1e2 and later), both
+- Layout and sign-off of the current RTL (commit d61e2d4), both
   revisions (runs/repair-layout.rst). The stages reached are listed there.
   Until the final databases exist, no figure of this RTL's layout beyond
   global route is known, and neither revision is signed off on it.
