@@ -2424,6 +2424,56 @@ module fmm_engine_tb;
 
   // TEST: CORE RESET ALONE
 
+  int reset_done_fastest = 1000;
+  int reset_done_slowest = 0;
+
+  // The reset asserts 1 to 11 core cycles after the last bus access, so it moves over the status handshake half a
+  // fabric cycle at a time, and at three points within the core cycle. Up to four core cycles are added to the
+  // minimum length to move the release against the fabric clock. Reads posted just before the reset may still be
+  // on the bus when it asserts.
+  task automatic reset_batch_done(int round);
+    logic [31:0] value;
+    realtime release_time;
+    realtime deadline;
+    realtime posted;
+    int latency;
+    bit seen;
+
+    for (int i = 0; i < round % 3; i++)
+      void'(bus_post(1'b0, {1'b0, i ? REG_RECORDS : REG_STATUS}, '0));
+    void'(bus_post(1'b0, {1'b0, REG_IRQ_STATUS}, '0));
+    core_wait(1 + (5 * round) % 11);
+    #((0.05 + 0.3 * (round % 3)) * core_period);
+    pulse_resets(1'b1, 1'b0, reset_length + (round % 5) * core_period);
+    release_time = $realtime;
+
+    // The bit is due 40 fabric cycles after the event, which comes within two core cycles of the internal release.
+    deadline = release_time + 8 * core_period + COPY_AGE * fabric_period;
+    seen = 1'b0;
+    do begin
+      posted = $realtime;
+      reg_read(REG_IRQ_STATUS, value);
+      seen = value[IRQ_BATCH_DONE] === 1'b1;
+    end while (!seen && posted <= deadline);
+    if (!seen) begin
+      error($sformatf("IRQ_STATUS batch_done not set within %0d fabric cycles of core reset %0d (released at %0.3f ns)",
+                      COPY_AGE, round, release_time));
+      return;
+    end
+    latency = int'((posted - release_time) / fabric_period);
+    if (latency < reset_done_fastest)
+      reset_done_fastest = latency;
+    if (latency > reset_done_slowest)
+      reset_done_slowest = latency;
+
+    // a second event would set the bit within the copy age
+    reg_write(REG_IRQ_STATUS, 32'd1 << IRQ_BATCH_DONE);
+    fabric_wait(COPY_AGE + 8);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_BATCH_DONE] !== 1'b0)
+      error($sformatf("IRQ_STATUS batch_done set again after core reset %0d with no further event", round));
+  endtask
+
   task automatic test_core_reset();
     int leaves [$];
     int spare [4] = '{12, 13, 14, 15};
@@ -2492,6 +2542,16 @@ module fmm_engine_tb;
     end
     check_leaves('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 14});
     check_counters();
+
+    // batch_done once after every core reset
+    fabric_wait(COPY_AGE + 8);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_BATCH_DONE);
+    for (int round = 0; round < 12; round++)
+      reset_batch_done(round);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    $display("batch_done after %0d core resets alone: %0d to %0d fabric cycles from the port release", 12,
+             reset_done_fastest, reset_done_slowest);
   endtask
 
   // TEST: FABRIC RESET ALONE
