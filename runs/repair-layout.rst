@@ -107,3 +107,60 @@ A later netlist more than about 1% larger than the previous RTL's would break th
 revision B first (55.5%). The pin tables generated from both power-grid databases equal those
 of the previous layouts, and flow/power_sources.tcl prints the same M9 feed points.
 
+A fault found on the way
+------------------------
+
+The first sign-off function run of the mends (``signoff run --only lock,design,bench,coverage,
+mutants``, four cores) failed ``coverage`` and ``mutants`` on one extra bench run::
+
+  run test=test_mode of fmm_engine_tb does not pass: BENCH FAIL, after: ERROR 77820.000 ns:
+  results still due after 60000 cycles: 8 records unsent, 0 results
+
+The mend had put ``held_final`` behind the word's clock gate. ``test_mode`` opens every gate, so
+the flag followed ``send_final`` (0 once the final copy was out) in every fabric cycle, the core's
+``config_final`` took it, and the next batch boundary held records off for good. Commit d61e2d4
+keeps the flag an enabled register off the gate. The rebuilt bench passes ``test_mode`` and
+``workload``, and the crossing testbench still passes. The layout started at commit ce5a1e2 (base
+detailed route 70 minutes in, revision B at global route) was stopped and started again from
+synthesis. The four-state simulation (``make four-state``) passes on the synthesized netlists of
+both commits (9 control outputs, none unknown after reset).
+
+Base revision, run ``repair-layout``
+------------------------------------
+
+From commit 37bef24 (the fixed outline), ``make route VARIANT=base``:
+
+========================  ==========================================================
+Stage                     Result
+========================  ==========================================================
+synthesis                 82,625 cells; lanes 23,386 / 21,847 / 23,077, shared 14,509
+floorplan                 core 260.766 x 130.368 um, 50.36% starting utilization
+placement                 88,216 instances, worst setup +92.3 ps (placement estimate)
+clock tree                11 leaf nets split by 24 buffers; SS setup +10.5 ps, hold +7.1 ps
+global route              no overflow; SS setup +2.6 ps, hold +2.4 ps; FF hold -3.7 ps
+========================  ==========================================================
+
+On the clock tree, on placement estimates at SS, clk_core spreads from 390.9 to 558.3 ps (mean
+438.1). The late end is a branch of the ungated tree: ``clkbuf_4_9__f_clk_core_regs`` drives five
+leaves and 27 fF, its leaf ``clkbuf_leaf_130_clk_core_regs`` takes 95.6 ps, and a split buffer
+follows (``record_accepted`` at 558.3 ps). Port registers read 120.2 ps from the mean and the
+lanes 152.1, 160.6 and 82.2 ps, before the ECO round's skew repair.
+
+Revision B, run ``revb-repair-layout``
+--------------------------------------
+
+``make grt VARIANT=revb`` from the base netlist in the fixed outline (55.39%): placement 88,020
+instances (+31.7 ps), clock tree SS setup +12.5 ps, hold +5.4 ps (12 leaf nets split by 26
+buffers). The first global route had no overflow (GRT-0096 total 0), and the repair that follows
+it (140 slew buffers, 47 setup buffers, 302 hold buffers, detailed placement) left the
+incremental route congested::
+
+  grt: SS setup_ps -21.1 hold_ps -37.3
+  Error: grt.tcl, 54 grt: global route overflows, see build/revb/reports/grt_congestion.rpt
+
+The report lists seven gcells in one column, x 26.79 to 27.36 um and y 67.83 to 71.82 um, each
+at a usage of about 220 against a capacity of 26. That column is the east side of the front-end
+channel, against the pin edge of the second particle buffer (x 28.89 um), and the nets in it
+are the buffer's read data and the gated clocks of lane 0's setup unit. The cause has not been
+found, and revision B has not been routed.
+

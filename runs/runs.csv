@@ -41,3 +41,6 @@ eco-skew,revb,3,eco-skew (run 5; outside the sign-off chain),81616,93769,54.99,7
 eco-skew,base,3,eco-skew (run 2; outside the sign-off chain),81616,,50.00,1.6,0.0,5.5,,0 (router; run 1 DRT-1231),,,eco-skew.rst
 skew-chain,base,3,final,81616,95329,50.00,2.7,0.0,3.4,0,0,12501,19.91,skew-chain.rst
 revb-skew-chain,revb,3,final,81616,93756,54.99,10.0,0.0,2.0,0,0,12364,19.86,skew-chain.rst
+repair-layout-ce5a1e2,base,3,route stopped (RTL changed at d61e2d4),84089,89879,50.00,-9.6,,-0.4,0,not run,,,repair-layout.rst
+revb-repair-layout-ce5a1e2,revb,3,grt stopped (RTL changed at d61e2d4),84089,,54.98,-151.3,,-14.2,0,not run,,,repair-layout.rst
+revb-repair-layout,revb,3,grt stopped (overflow),82625,88020,55.39,-21.1,,-37.3,7 gcells,not run,,,repair-layout.rst

@@ -98,8 +98,8 @@ figures).
 | Starting utilization | 50% base, 55% revision B | this RTL: 50.36% in the outline fixed at RTL freeze (previous RTL 50.00%) | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 33,604.5 um2 | 35,703.9 um2, the outline fixed at RTL freeze (flow/settings.tcl) | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
 | SLVT share | at most 28% of instances | 19.91%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
-| Coverage | 90% of lines and branches | 99.822%, 99.749% | 99.822%, 99.749% | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; the bench alone 27 of 30 and 18 of 20, which binds at a release | the same | signoff `mutants` |
+| Coverage | 90% of lines and branches | this RTL: 99.822% of lines, 99.747% of branches (CI dry run at commit 5f37885) | the same | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | this RTL: 29 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 26 of 30 and 18 of 20, which binds at a release; the survivor, mutant 14, is the status crossing's acknowledge clear (CI dry run at commit 5f37885) | the same | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | the same, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | 9 outputs pass | own `four_state.sh` |
 
