@@ -138,7 +138,17 @@ floorplan                 core 260.766 x 130.368 um, 50.36% starting utilization
 placement                 88,216 instances, worst setup +92.3 ps (placement estimate)
 clock tree                11 leaf nets split by 24 buffers; SS setup +10.5 ps, hold +7.1 ps
 global route              no overflow; SS setup +2.6 ps, hold +2.4 ps; FF hold -3.7 ps
+detailed route            0 violations after 7 iterations, 1 h 53 min on 8 threads, 30.2 GB
 ========================  ==========================================================
+
+The router's markers by iteration read 21,035, 2,343, 1,417, 25, 2, 2 and 0::
+
+  [INFO DRT-0267] cpu time = 13:18:41, elapsed time = 01:52:36, memory = 26267.24 (MB), peak = 30241.77 (MB)
+  route: 0 violations left
+
+runs/base_route_repair.png shows the routed database (DEF written from build/base/5_route.odb,
+drawn by flow/picture.py). The ECO round, the threshold swap, the clock skew stage, the last
+repairs, the final stage and the sign-off run were not run in this session.
 
 On the clock tree, on placement estimates at SS, clk_core spreads from 390.9 to 558.3 ps (mean
 438.1). The late end is a branch of the ungated tree: ``clkbuf_4_9__f_clk_core_regs`` drives five
@@ -164,3 +174,22 @@ channel, against the pin edge of the second particle buffer (x 28.89 um), and th
 are the buffer's read data and the gated clocks of lane 0's setup unit. The cause has not been
 found, and revision B has not been routed.
 
+Function and CI
+---------------
+
+CI dry runs (``.ci/run`` in a fresh clone, empty HOME) on this RTL:
+
+- commit 5f37885: 9 steps passed. Coverage 99.822% of lines and 99.747% of branches; mutants 29
+  of 30 and 20 of 20. The survivor, mutant 14, inverts ``!core_rst_n`` in the clear of the status
+  crossing's acknowledge, so the acknowledge is pinned at 0 for a few cycles after the release
+  instead of cleared in the reset. A snapshot taken then clears the sticky events, and the
+  batch_done of the reset can be lost. The ``core_reset`` run now applies twelve more core resets
+  alone at moving points against the handshake and checks each for one IRQ_STATUS batch_done
+  within 40 fabric cycles. The sign-off's mutated netlist fails it at the second reset
+  (``IRQ_STATUS batch_done not set within 40 fabric cycles of core reset 1``), and the clean RTL
+  passes all 11 runs.
+- commit c5cc501: 9 steps passed. Mutants 30 of 30 and 20 of 20 (one of the control draw proved
+  equivalent and replaced), 27 of 30 and 18 of 20 by the bench alone; coverage as before.
+
+Not run on this RTL: the gate-level bench, equivalence, the RTL match, scan shift on a final
+netlist, and every layout item of the sign-off command, since no final database exists.

@@ -21,10 +21,12 @@ commits ce5a1e2 and d61e2d4 to mend two faults, each caught by a new test that f
 the previous RTL: a P2M pair that launched exactly one cycle after the last
 issue slot lost its term-0 read to the earlier pair's term-44 write in bank
 0, and either reset could change the data of an open transfer in the
-configuration or status crossing. The layout of this RTL (runs
-`repair-layout` and `revb-repair-layout`, runs/repair-layout.rst) had
-reached detailed route on the base and global route on revision B when this
-README was written, so none of its final figures exist yet.
+configuration or status crossing. The layout of this RTL at commit
+37bef24 (runs `repair-layout` and `revb-repair-layout`,
+runs/repair-layout.rst) has reached a detailed route with 0 violations on
+the base (runs/base_route_repair.png) and a global route that overflows
+beside the second particle buffer on revision B. None of its final figures
+exist yet.
 
 The figures in the table below are those of the previous RTL (rtl/ of
 commit c47dd76), built and signed off at commit aad04fe, unless a row names
@@ -87,7 +89,7 @@ figures).
 | Clock insertion, clk_core | about 300 ps | 413.9 ps mean at SS (356.8 to 445.1), 299.8 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
 | Static IR drop | 2% per rail | 1.34% VDD, 1.28% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
 | Power | reported | 86.76 mW at TT | 87.03 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 router markers in the clock skew stage's route of 879 nets (23 min, 34.6 GB peak); 0 in the ECO round of run `eco-cross` | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
+| Detailed route | no violation | 0 router markers in the clock skew stage's route of 879 nets (23 min, 34.6 GB peak); 0 in the ECO round of run `eco-cross`; this RTL: 0 after the first detailed route (1 h 53 min, 30.2 GB peak) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | the same | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
@@ -98,8 +100,8 @@ figures).
 | Starting utilization | 50% base, 55% revision B | this RTL: 50.36% in the outline fixed at RTL freeze (previous RTL 50.00%) | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 33,604.5 um2 | 35,703.9 um2, the outline fixed at RTL freeze (flow/settings.tcl) | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
 | SLVT share | at most 28% of instances | 19.91%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
-| Coverage | 90% of lines and branches | this RTL: 99.822% of lines, 99.747% of branches (CI dry run at commit 5f37885) | the same | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | this RTL: 29 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 26 of 30 and 18 of 20, which binds at a release; the survivor, mutant 14, is the status crossing's acknowledge clear (CI dry run at commit 5f37885) | the same | signoff `mutants` |
+| Coverage | 90% of lines and branches | this RTL: 99.822% of lines, 99.747% of branches (CI dry run at commit c5cc501) | the same | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | this RTL: 30 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 27 of 30 and 18 of 20, which binds at a release (CI dry run at commit c5cc501) | the same | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | the same, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | 9 outputs pass | own `four_state.sh` |
 
@@ -246,7 +248,11 @@ previous RTL, rtl/ of commit c47dd76):
   lacks any of them (it stopped on the floorplan database, which has shapes
   on M1 to M4 only).
 - Testbench written from the specification, with six extra runs that
-  catch every mutant of the last draw (30 of 30, 20 of 20 in control);
+  catch every mutant of the last draw on this RTL (30 of 30, 20 of 20 in
+  control, CI dry run at commit c5cc501; mutant 14, the status crossing's
+  acknowledge cleared after the release, survived the draw at commit
+  5f37885 and is caught by the twelve core resets added to the `core_reset`
+  run, each checked for one IRQ_STATUS batch_done);
   coverage and mutants meet their bars, and coverage runs in CI. Each
   serious design-review row names a run in CI or `make signoff`. When both
   records of a pair end their leaf, the scoreboard retires the pair once; the
@@ -322,9 +328,13 @@ previous RTL, rtl/ of commit c47dd76):
 Open (each target stands in signoff/pending):
 
 - Layout and sign-off of the current RTL (commit d61e2d4), both
-  revisions (runs/repair-layout.rst). The stages reached are listed there.
-  Until the final databases exist, no figure of this RTL's layout beyond
-  global route is known, and neither revision is signed off on it.
+  revisions (runs/repair-layout.rst). The base has a detailed route with 0
+  violations. The ECO round, the threshold swap, the clock skew stage, the
+  last repairs, the final stage and sign-off remain. Revision B's global
+  route after repair overflows in one gcell column at x 26.8 to 27.4 um, y
+  67.8 to 71.8 um (the east side of the front-end channel, at the pin edge
+  of the second particle buffer), and the cause is not yet found. Neither
+  revision is signed off on this RTL.
 - Port-register skew (own check in scripts/check_clocks.tcl, 30 ps from the
   clock's mean arrival at every corner, the specification's budget). The
   previous RTL's signed-off databases read 45.0 ps (base, run `eco-cross`)
