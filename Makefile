@@ -128,10 +128,8 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.hash
 $(BUILD)/stamps/grt.hash: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/grt.tcl $(ROUTE_INPUTS),$(VARIANT))
 
-# The router writes its congestion report only when a route overflows, and the stage fails when
-# the report exists, so a report left by an earlier run is removed first.
+# The stage fails on overflow after writing its database (flow/grt.tcl).
 $(BUILD)/5_grt.odb: $(BUILD)/stamps/grt.hash
-	rm -f $(BUILD)/reports/grt_congestion.rpt
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/5_grt.log | (grep -E '^grt|Error' || true)
 
 # DETAILED ROUTE

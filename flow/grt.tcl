@@ -14,8 +14,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 set reports $build/reports
+# The router writes its congestion report when the first pass overflows, before the extra
+# iterations that may remove the overflow, and leaves it in place when they do. The overflow is
+# therefore read from the final congestion table (GRT-0096) of the route's own output, and the
+# report is kept under a name of its own beside it.
+proc final_overflow {text label} {
+  set total ""
+  set final 0
+  foreach line [split $text "\n"] {
+    if {[string match "*GRT-0096*" $line]} {
+      set final 1
+    } elseif {$final && [regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> h v total]} {
+      set final 0
+    }
+  }
+  if {$total eq ""} {
+    error "grt: no final congestion table in the output of $label"
+  }
+  return $total
+}
+file delete -force $reports/grt_congestion.rpt $reports/grt_congestion_first.rpt $reports/grt_congestion_incremental.rpt
+utl::teeStringBegin
 global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $reports/grt_congestion.rpt
+  -congestion_report_file $reports/grt_congestion_first.rpt
+set first_overflow [final_overflow [utl::teeStringEnd] "the first global route"]
+puts "grt: first global route, final overflow $first_overflow"
 
 # REPAIR
 # Repair runs on global-route parasitics, and the changed nets are routed again incrementally.
@@ -28,7 +51,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use [get_lib_cells $hold_buffers]
 global_connect
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
+# The incremental route prints no congestion table; it writes its report only when overflow
+# remains after it.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_incremental.rpt
 check_placement -verbose
 source flow/check_supplies.tcl
 
@@ -49,7 +74,10 @@ puts "grt: [exec cat $reports/grt_timing.txt]"
 write_db $build/5_grt.odb
 
 # Overflow stops the flow here, after the database is written for inspection.
-if {[file exists $reports/grt_congestion.rpt] && [file size $reports/grt_congestion.rpt] > 0} {
-  error "grt: global route overflows, see $reports/grt_congestion.rpt"
+if {$first_overflow > 0} {
+  error "grt: the first global route ends with an overflow of $first_overflow, see $reports/grt_congestion_first.rpt"
+}
+if {[file exists $reports/grt_congestion_incremental.rpt]} {
+  error "grt: the incremental route after repair overflows, see $reports/grt_congestion_incremental.rpt"
 }
 puts "grt: no overflow"
