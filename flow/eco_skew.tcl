@@ -23,6 +23,11 @@ source flow/settings_route.tcl
 #     leaves are all above loses stages, and a late leaf with none takes its clock ahead of its
 #     parent. The stages are whole, and a node is edited only where the setup slack of the paths
 #     that the edit shortens covers the change and a margin.
+#   - the registers of clk_core on port paths form one more group, "port", beside their lanes:
+#     the specification's clock budget holds each of them to 30 ps from the clock's mean arrival
+#     (scripts/check_clocks.tcl), so every one of them on a leaf must lie within the port margin
+#     of the mean late arrival of all clk_core registers, and the node edits above bring a leaf
+#     or node whose port registers are all early, or all late, into that span.
 # The edited clock nets are then timed on their placement estimate (as in the ECO round, which is
 # close for a stage beside its load), hold endpoints that the edits take below 0 ps are repaired,
 # and only the touched nets are routed again, as in the last-repairs stage. With nothing to mend,
@@ -114,6 +119,9 @@ proc leaves {} {
     }
     set driver [[[$net getFirstOutput] getInst] getName]
     set lane [lane_of $inst]
+    if {[dict exists $::port_set [string map {\\ {}} [$inst getName]]]} {
+      dict set result $driver port [concat [expr {[dict exists $result $driver port] ? [dict get $result $driver port] : {}}] [late_arrival $pin]]
+    }
     if {$lane eq ""} {
       dict set result $driver other 1
     } else {
@@ -292,11 +300,85 @@ proc xy {inst} {
   return [format "%.1f %.1f" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
+# PORT REGISTERS
+# As in scripts/check_clocks.tcl: the clk_core registers at the end of a path from a data input,
+# and at the start of a path to an output (the worst path of each end). The registers of
+# clk_fabric on port paths are left to the tree, which holds that clock's registers within a
+# few picoseconds of each other. The timer frees a search's path ends at the next search, so each
+# is read before the next.
+set port_margin 22.0                     ;# ps at SS each side of the mean; the limit is 30 at each corner
+set core_registers [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  dict set core_registers [get_full_name [$pin instance]] 1
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk_core clk_fabric rst_core_n rst_fabric_n}} {
+    lappend data_inputs $port
+  }
+}
+set port_set [dict create]
+foreach side {endpoint startpoint} {
+  if {$side eq "endpoint"} {
+    set paths [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  }
+  foreach path $paths {
+    set pin [get_property $path $side]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $core_registers $name]} {
+      dict set port_set $name 1
+    }
+  }
+}
+if {[dict size $port_set] == 0} {
+  error "eco_skew: no clk_core register on a port path"
+}
+
+# The mean late arrival of every clk_core register (the SRAMs aside), and the port registers'
+# span around it.
+proc core_mean {} {
+  report_worst_slack -max > /dev/null
+  set values {}
+  foreach inst [$::block getInsts] {
+    if {[is_register $inst] && [dict exists $::core_registers [string map {\\ {}} [$inst getName]]]} {
+      lappend values [late_arrival [$inst findITerm CLK]]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "eco_skew: no clk_core register arrival"
+  }
+  return [mean $values]
+}
+proc port_line {label} {
+  set mean [core_mean]
+  set worst 0.0
+  set worst_name -
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[is_register $inst] && [dict exists $::port_set $name]} {
+      set offset [expr {[late_arrival [$inst findITerm CLK]] - $mean}]
+      incr count
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+  }
+  return [format "%s clk_core mean %.1f ps, %d port registers, farthest %+.1f ps (%s)" $label $mean $count $worst $worst_name]
+}
+
 set skew_report [open $reports/eco_skew_$pass.txt w]
 puts $skew_report "pass $pass: input $input with $input_spef"
 puts $skew_report [slack_line before]
 puts $skew_report [lane_line "lane late rising arrival at SS, earliest-latest (spread), ps, before:"]
 puts $skew_report [lane_extremes 4]
+puts $skew_report [port_line "port registers, late rising arrival at SS, before:"]
 
 # SNAPSHOT
 proc inst_key {inst} {
@@ -447,7 +529,7 @@ set bounds [dict create]
 set counted [dict create]
 dict for {driver lanes} $all_leaves {
   dict for {lane values} $lanes {
-    if {$lane ne "other"} {
+    if {$lane ni {other port}} {
       dict lappend counted $lane {*}$values
     }
   }
@@ -473,6 +555,51 @@ dict for {lane values} $counted {
     [expr {$top - $skew_window}] $top]
 }
 puts $skew_report "bounds: [lsort -stride 2 $bounds]"
+proc port_span {} {
+  set mean [core_mean]
+  set ::port_low [expr {$mean - $::port_margin}]
+  set ::port_high [expr {$mean + $::port_margin}]
+}
+port_span
+puts $skew_report [format "port registers: %.1f to %.1f ps" $port_low $port_high]
+
+# The range of whole stages that brings a group's registers on a leaf into its window: the mean
+# of a lane's registers into the lane's window, and every port register into the port span.
+proc group_range {group values} {
+  if {$group eq "port"} {
+    set sorted [lsort -real $values]
+    return [list [expr {int(ceil(($::port_low - [lindex $sorted 0]) / $::skew_stage_delay))}] \
+      [expr {int(floor(($::port_high - [lindex $sorted end]) / $::skew_stage_delay))}]]
+  }
+  set time [mean $values]
+  set bound [dict get $::bounds $group]
+  return [list [expr {int(ceil(($bound - $::skew_window - $time) / $::skew_stage_delay))}] \
+    [expr {int(floor(($bound - $time) / $::skew_stage_delay))}]]
+}
+
+# Whether a group's registers on a leaf lie beyond its window by more than the tolerance: late
+# is 1, early -1, within 0.
+proc group_side {group values} {
+  set sorted [lsort -real $values]
+  if {$group eq "port"} {
+    set early [lindex $sorted 0]
+    set late [lindex $sorted end]
+    set low $::port_low
+    set high $::port_high
+  } else {
+    set early [mean $values]
+    set late $early
+    set high [dict get $::bounds $group]
+    set low [expr {$high - $::skew_window}]
+  }
+  if {$late > $high + $::skew_tolerance} {
+    return 1
+  }
+  if {$early < $low - $::skew_tolerance} {
+    return -1
+  }
+  return 0
+}
 
 # STAGE EDITS
 set added 0
@@ -540,10 +667,9 @@ dict for {driver lanes} $all_leaves {
     if {$lane eq "other"} {
       continue
     }
-    set time [mean $values]
-    set bound [dict get $bounds $lane]
-    set low [expr {max($low, int(ceil(($bound - $skew_window - $time) / $skew_stage_delay)))}]
-    set high [expr {min($high, int(floor(($bound - $time) / $skew_stage_delay)))}]
+    lassign [group_range $lane $values] group_low group_high
+    set low [expr {max($low, $group_low)}]
+    set high [expr {min($high, $group_high)}]
   }
   dict set ranges $driver [list $low $high]
   dict set offsets $driver 0
@@ -587,9 +713,13 @@ dict for {driver lanes} $all_leaves {
   }
   set counts {}
   dict for {lane values} $lanes {
-    if {$lane ne "other"} {
+    if {$lane ni {other port}} {
       lappend counts [list $lane [llength $values]]
     }
+  }
+  if {[llength $counts] < 2} {
+    # One lane with port registers whose span it cannot meet: no register can move.
+    continue
   }
   set keep [lindex [lsort -integer -decreasing -index 1 $counts] 0 0]
   set movers {}
@@ -637,13 +767,27 @@ dict for {driver lanes} $all_leaves {
     puts $skew_report [format "  register %s moves from leaf %s to leaf %s, %.1f um away" [$inst getName] $driver $best $best_distance]
   }
   if {$done} {
-    # The leaf's range is now its kept lane's alone.
-    set values [dict get $lanes $keep]
-    set time [mean $values]
-    set bound [dict get $bounds $keep]
-    dict set ranges $driver [list [expr {int(ceil(($bound - $skew_window - $time) / $skew_stage_delay))}] \
-      [expr {int(floor(($bound - $time) / $skew_stage_delay))}]]
-    dict set all_leaves $driver [dict create $keep $values]
+    # The leaf's range is now its kept lane's alone, and its port registers' if it has any. A
+    # moved register that is a port register takes its arrival out of the leaf's port group.
+    set kept_groups [dict create $keep [dict get $lanes $keep]]
+    set port_values {}
+    foreach inst [leaf_registers $driver] {
+      if {[dict exists $port_set [string map {\\ {}} [$inst getName]]]} {
+        lappend port_values [late_arrival [$inst findITerm CLK]]
+      }
+    }
+    if {[llength $port_values]} {
+      dict set kept_groups port $port_values
+    }
+    set low -1000
+    set high 1000
+    dict for {group values} $kept_groups {
+      lassign [group_range $group $values] group_low group_high
+      set low [expr {max($low, $group_low)}]
+      set high [expr {min($high, $group_high)}]
+    }
+    dict set ranges $driver [list $low $high]
+    dict set all_leaves $driver $kept_groups
   }
 }
 puts $skew_report "registers moved to a leaf of their own lane: $rehomed"
@@ -819,6 +963,8 @@ estimate_edits "after the clock edits"
 set skew_rounds 3
 for {set round 1} {$round <= $skew_rounds} {incr round} {
   set now [leaves]
+  # The edits move the clock's mean too, and the port span follows it.
+  port_span
   set changed 0
   dict for {node count} $edits {
     if {$count == 0} {
@@ -834,12 +980,11 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
         if {$lane eq "other"} {
           continue
         }
-        set time [mean $values]
-        set bound [dict get $bounds $lane]
-        if {$time > $bound + $skew_tolerance} {
+        set side [group_side $lane $values]
+        if {$side > 0} {
           set over 1
         }
-        if {$time < $bound - $skew_window - $skew_tolerance} {
+        if {$side < 0} {
           set under 1
         }
       }
@@ -863,7 +1008,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     }
     set under 0
     dict for {lane values} [dict get $now $node] {
-      if {$lane ne "other" && [mean $values] < [dict get $bounds $lane] - $skew_window - $skew_tolerance} {
+      if {$lane ne "other" && [group_side $lane $values] < 0} {
         set under 1
       }
     }
@@ -882,6 +1027,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
   estimate_edits "after round $round"
 }
 puts $skew_report [lane_extremes 4]
+puts $skew_report [port_line "port registers, late rising arrival at SS, after the edits:"]
 flush $skew_report
 
 # HOLD
@@ -1131,6 +1277,7 @@ foreach corner $lib_corners {
 puts $skew_report [slack_line after]
 puts $skew_report [lane_line "lanes after the route:"]
 puts $skew_report [lane_extremes 4]
+puts $skew_report [port_line "port registers after the route:"]
 close $skew_report
 puts "eco_skew: [exec cat $reports/eco_skew_$pass.txt]"
 set setup_worst 0.0
