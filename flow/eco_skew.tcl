@@ -821,9 +821,117 @@ proc node_detail {node} {
   return $detail
 }
 
+# EARLIER FEED FOR A LATE NODE
+# A late node with no stage ahead of it can take its clock from an earlier net of the tree
+# nearby instead. The span of shifts, in ps, that brings every group on every leaf below the
+# node into its window, counting the stages already added above it:
+proc node_shift_span {node} {
+  set low -1e6
+  set high 1e6
+  foreach driver [dict get $::below $node] {
+    set offset [expr {[dict get $::offsets $driver] * $::skew_stage_delay}]
+    dict for {group values} [dict get $::all_leaves $driver] {
+      if {$group eq "other"} {
+        continue
+      }
+      set sorted [lsort -real $values]
+      if {$group eq "port"} {
+        set group_low [expr {$::port_low - [lindex $sorted 0]}]
+        set group_high [expr {$::port_high - [lindex $sorted end]}]
+      } else {
+        set bound [dict get $::bounds $group]
+        set group_low [expr {$bound - $::skew_window - [mean $values]}]
+        set group_high [expr {$bound - [mean $values]}]
+      }
+      set low [expr {max($low, $group_low - $offset)}]
+      set high [expr {min($high, $group_high - $offset)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# The pin's latest rising arrival, in ps.
+proc pin_arrival {iterm} {
+  return [late_arrival $iterm]
+}
+
+# Whether an instance lies in the tree below a node (the node itself included).
+proc under_node {inst node} {
+  while {$inst ne ""} {
+    if {[$inst getName] eq $node} {
+      return 1
+    }
+    set inst [parent $inst]
+  }
+  return 0
+}
+
+# A feed net: a net of the tree as the stage found it (not a delay stage's), that drives only
+# clock buffers, inverters and gates (no register), fewer than the limit below, from a buffer or
+# inverter within the reach of the node, carrying the same
+# clock source and polarity as the node's own input, outside the node's subtree, whose driver's
+# output arrives so that the node's shift (with the wire's delay estimated per um) falls inside
+# its span with the margin below. The nearest such net is taken.
+set feed_reach 40.0                      ;# um from the feed net's driver to the node
+set feed_loads 8                         ;# clock cells on a feed net, at most, before the edit
+set feed_wire_delay 0.3                  ;# ps per um of the new wire, estimated
+set feed_margin 4.0                      ;# ps inside the span on each side
+proc feed_net {node inst low high} {
+  set pin [clock_input $inst]
+  set own [$pin getNet]
+  set source [clock_source $own]
+  set arrival [pin_arrival $pin]
+  set best ""
+  set best_distance 0
+  set best_shift 0
+  foreach net [$::block getNets] {
+    if {$net eq $own || [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [is_stage $driver]
+        || ![dict exists $::net_before [$net getName]]} {
+      continue
+    }
+    set d [distance $driver $inst]
+    if {$d > $::feed_reach} {
+      continue
+    }
+    set cells 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[clock_input [$iterm getInst]] eq ""} {
+          incr registers
+        } else {
+          incr cells
+        }
+      }
+    }
+    if {$registers || $cells >= $::feed_loads || [under_node $driver $node]} {
+      continue
+    }
+    if {[clock_source $net] ne $source} {
+      continue
+    }
+    set shift [expr {[pin_arrival [clock_output $driver]] + $::feed_wire_delay * $d - $arrival}]
+    if {$shift < $low + $::feed_margin || $shift > $high - $::feed_margin} {
+      continue
+    }
+    if {$best eq "" || $d < $best_distance} {
+      set best $net
+      set best_distance $d
+      set best_shift $shift
+    }
+  }
+  return [list $best $best_distance $best_shift]
+}
+
 set kept 0
 set edits [dict create]
 set reparented [dict create]
+set fed 0
+set fed_nodes [dict create]              ;# node -> delay stages added ahead of it in the rounds
 set nodes [lsort -integer -stride 2 -index 1 $depth]
 foreach {node level} $nodes {
   lassign [node_range $node] low high
@@ -844,6 +952,40 @@ foreach {node level} $nodes {
   } else {
     set count [expr {max($high, -[llength [stages_ahead $inst]])}]
     if {$count == 0} {
+      # A late node with no stage ahead of it takes an earlier feed nearby if there is one.
+      lassign [node_shift_span $node] shift_low shift_high
+      if {$shift_high < 0} {
+        lassign [feed_net $node $inst $shift_low $shift_high] feed feed_distance feed_shift
+        if {$feed ne ""} {
+          set pin [clock_input $inst]
+          set from [$pin getNet]
+          set from_driver [[$from getFirstOutput] getInst]
+          set from_name [$from_driver getName]
+          $pin disconnect
+          $pin connect $feed
+          incr fed
+          dict set fed_nodes $node 0
+          if {[$from getITermCount] == 1 && [regexp {^(BUF|INV)} [[$from_driver getMaster] getName]]} {
+            # The old driver is left with no load, and goes with its output net.
+            [$from_driver findITerm A] disconnect
+            [$from_driver findITerm Y] disconnect
+            odb::dbInst_destroy $from_driver
+            odb::dbNet_destroy $from
+            dict set reparented $node ""
+            set gone ", which is left with no load and removed"
+          } else {
+            dict set reparented $node [$from getName]
+            set gone ""
+          }
+          set stages [expr {int(round($feed_shift / $skew_stage_delay))}]
+          foreach driver [dict get $below $node] {
+            dict set offsets $driver [expr {[dict get $offsets $driver] + $stages}]
+          }
+          puts $skew_report [format "  node %s%s: span %.1f to %.1f ps, takes its clock from %s (driver %.1f um away, %+.1f ps estimated) in place of %s%s" \
+            $node [node_detail $node] $shift_low $shift_high [$feed getName] $feed_distance $feed_shift $from_name $gone]
+          continue
+        }
+      }
       if {[llength [dict get $below $node]] == 1 && [dict get $below $node] eq $node} {
         # A late leaf buffer with no stage ahead of it, that may lose a stage's delay or more,
         # takes its clock from its parent's input instead, which skips the parent buffer.
@@ -900,7 +1042,7 @@ foreach {node level} $nodes {
   dict set edits $node $count
   puts $skew_report [format "  node %s%s: %+d stages, setup slack %.1f ps" $node [node_detail $node] $count $slack]
 }
-puts $skew_report "stages added $added, removed $removed at [dict size $edits] nodes; [dict size $reparented] leaves take their clock one level up; leaves out of their window kept as they are: $kept"
+puts $skew_report "stages added $added, removed $removed at [dict size $edits] nodes; [dict size $reparented] nodes take their clock one level up or from an earlier feed ($fed of them from a feed); leaves out of their window kept as they are: $kept"
 check_sources "after the clock edits"
 flush $skew_report
 
@@ -1002,14 +1144,54 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     puts $skew_report [format "  round %d: node %s, now %+d stages" $round $node [dict get $edits $node]]
     incr changed
   }
+  # A node on an earlier feed whose leaves the estimate puts early takes a delay stage ahead of
+  # it, and one put late loses one of those stages again.
+  dict for {node count} $fed_nodes {
+    set over 0
+    set under 0
+    foreach driver [dict get $below $node] {
+      if {![dict exists $now $driver]} {
+        continue
+      }
+      dict for {lane values} [dict get $now $driver] {
+        if {$lane eq "other"} {
+          continue
+        }
+        set side [group_side $lane $values]
+        if {$side > 0} {
+          set over 1
+        }
+        if {$side < 0} {
+          set under 1
+        }
+      }
+    }
+    set inst [$block findInst $node]
+    if {$under && !$over && $count < 3} {
+      add_stages $inst 1
+      dict set fed_nodes $node [expr {$count + 1}]
+    } elseif {$over && !$under && $count > 0} {
+      remove_stages $inst 1
+      dict set fed_nodes $node [expr {$count - 1}]
+    } else {
+      continue
+    }
+    puts $skew_report [format "  round %d: node %s on its feed, now %+d stages" $round $node [dict get $fed_nodes $node]]
+    incr changed
+  }
   dict for {node from} $reparented {
-    if {$from eq "" || ![dict exists $now $node]} {
+    if {$from eq "" || [dict exists $fed_nodes $node]} {
       continue
     }
     set under 0
-    dict for {lane values} [dict get $now $node] {
-      if {$lane ne "other" && [group_side $lane $values] < 0} {
-        set under 1
+    foreach driver [dict get $below $node] {
+      if {![dict exists $now $driver]} {
+        continue
+      }
+      dict for {lane values} [dict get $now $driver] {
+        if {$lane ne "other" && [group_side $lane $values] < 0} {
+          set under 1
+        }
       }
     }
     if {$under && [$block findNet $from] ne "NULL"} {
@@ -1017,7 +1199,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
       $pin disconnect
       $pin connect [$block findNet $from]
       dict set reparented $node ""
-      puts $skew_report [format "  round %d: leaf %s takes its clock from its parent again" $round $node]
+      puts $skew_report [format "  round %d: node %s takes its clock from %s again" $round $node $from]
       incr changed
     }
   }
