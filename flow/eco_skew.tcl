@@ -932,6 +932,22 @@ set edits [dict create]
 set reparented [dict create]
 set fed 0
 set fed_nodes [dict create]              ;# node -> delay stages added ahead of it in the rounds
+# The latest arrival of any register below a node, in a leaves dictionary.
+proc node_latest {node leaves} {
+  set latest 0.0
+  foreach driver [dict get $::below $node] {
+    if {![dict exists $leaves $driver]} {
+      continue
+    }
+    dict for {group values} [dict get $leaves $driver] {
+      if {$group ne "other"} {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$values])}]
+      }
+    }
+  }
+  return $latest
+}
+set latest_before [dict create]          ;# a leaf that takes its clock ahead of its parent -> its latest arrival before
 set nodes [lsort -integer -stride 2 -index 1 $depth]
 foreach {node level} $nodes {
   lassign [node_range $node] low high
@@ -991,6 +1007,7 @@ foreach {node level} $nodes {
         # takes its clock from its parent's input instead, which skips the parent buffer.
         set up [parent $inst]
         if {$low <= -1 && $up ne "" && [string match BUF* [[$up getMaster] getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+          dict set latest_before $node [node_latest $node $all_leaves]
           set pin [clock_input $inst]
           set from [$pin getNet]
           set to [[clock_input $up] getNet]
@@ -1193,6 +1210,12 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
           set under 1
         }
       }
+    }
+    # Taking the clock ahead of a parent that stands at the end of a long net puts the leaf on
+    # that net, which can make it later (run repair-layout: clock_split_1 from 484 to 537 ps on
+    # the estimate); such a leaf goes back as well.
+    if {[dict exists $latest_before $node] && [node_latest $node $now] > [dict get $latest_before $node] + $skew_tolerance} {
+      set under 1
     }
     if {$under && [$block findNet $from] ne "NULL"} {
       set pin [clock_input [$block findInst $node]]
