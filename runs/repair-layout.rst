@@ -1,5 +1,5 @@
 Runs repair-layout and revb-repair-layout: the repaired RTL laid out again
-=========================================================================
+==========================================================================
 
 Commit ce5a1e2 changes the RTL for two faults. Both revisions are laid out again from its
 synthesis with the flow as it stood (route, ECO round, threshold swap, clock skew stage, last
@@ -147,32 +147,167 @@ The router's markers by iteration read 21,035, 2,343, 1,417, 25, 2, 2 and 0::
   route: 0 violations left
 
 runs/base_route_repair.png shows the routed database (DEF written from build/base/5_route.odb,
-drawn by flow/picture.py). The ECO round, the threshold swap, the clock skew stage, the last
-repairs, the final stage and the sign-off run were not run in this session.
+drawn by flow/picture.py).
 
 On the clock tree, on placement estimates at SS, clk_core spreads from 390.9 to 558.3 ps (mean
 438.1). The late end is a branch of the ungated tree: ``clkbuf_4_9__f_clk_core_regs`` drives five
 leaves and 27 fF, its leaf ``clkbuf_leaf_130_clk_core_regs`` takes 95.6 ps, and a split buffer
 follows (``record_accepted`` at 558.3 ps). Port registers read 120.2 ps from the mean and the
-lanes 152.1, 160.6 and 82.2 ps, before the ECO round's skew repair.
+lanes 152.1, 160.6 and 82.2 ps, before the ECO round's skew repair. On the routed database's
+extraction (own clock check, SS) the farthest port register reads 87.3 ps: record_accepted at
++87.3 ps and a lane 0 register at +73.7 ps on the two split buffers under leaf 130, which stands
+about 100 um from its driver at (203.1, 20.0) um, and the pot merge's 64 output registers 30 to
+41 ps early on their gated tree.
+
+The ECO round and the stages after it, ``make final VARIANT=base``:
+
+========================  ==========================================================
+Stage                     Result
+========================  ==========================================================
+ECO round                 266 clock stages, 17 slew buffers, 1,464 + 1,193 hold buffers;
+                          2,977 cells changed, every wire routed again: 21,952, 2,456,
+                          1,435, 71, 6, 6 and 0 violations, 1 h 57 min, 38.6 GB peak;
+                          SS setup +36.7 ps, hold -6.7 SS, -6.4 TT, -8.3 FF ps
+threshold swap            no swap (the hold misses had no cell to swap)
+clock skew stage          55 stages added and 6 removed at 50 nodes, one node on an
+                          earlier feed, 4 registers moved, 56 hold buffers; 1,875 nets
+                          routed again: 4,054, 168, 80, 4, 4 and 0 violations, 25 min,
+                          36.2 GB peak; SS setup +9.0 ps, hold +1.7 SS, +2.7 TT,
+                          -1.6 FF ps
+========================  ==========================================================
+
+The clock skew stage's report (late rising arrival at SS, the slow corner with its derate):
+
+::
+
+  port registers, late rising arrival at SS, before: clk_core mean 454.4 ps, 892 port registers, farthest -82.7 ps (pot_data[55]$_DFF_P_)
+  port registers after the route: clk_core mean 462.8 ps, 892 port registers, farthest +28.5 ps (record_accepted$_SDFF_PN0_)
+  lanes after the route: lane0 462.9-492.0 (29.1) lane1 448.1-493.0 (45.0) lane2 429.9-461.0 (31.1) port 438.2-491.3 (53.1)
+
+The pot merge's gated output tree took four stages ahead of its clock gate, the expansion port's
+request gate two and its response gate one, and the front-end skid leaves one or two each. The
+stage's first run on this database was stopped after its estimate: clock_split_1 had taken its
+clock ahead of leaf 130, whose input net is the 100 um one, and its registers came out at 537 ps
+against 484 ps before (port registers then +79.9 ps on the estimate). The stage now takes such a
+leaf back when it comes out later (commit fc786d9), and the second run did (``round 1: node
+clock_split_1 takes its clock from clknet_leaf_130_clk_core_regs again``).
+
+The last-repairs stage found one hold endpoint below 0 ps and one slew miss (a BUFx4 on a
+43 um wire), and routed 71 nets again (216, 8, 14 and 0 violations, 20 min, 33.4 GB peak): SS
+setup +6.3 ps, hold +3.2 SS, +3.6 TT, +0.5 FF ps, no pin over its slew limit and no clock leaf
+over 60 ps at TT. The final stage swapped 3 SLVT clock cells to LVT and wrote the database, GDS
+and runs/base_final_repair.png (cells and SRAMs of the final database, flow/picture.py).
+
+Own checks on the final database (``make own-checks VARIANT=base``, each corner in a session of
+its own on its own extraction; build/base/reports/own_checks.txt):
+
+==========================  ================  ================  ================
+Figure                      SS                TT                FF
+==========================  ================  ================  ================
+port registers, clk_core    28.3 ps, pass     26.7 ps, pass     25.9 ps, pass
+port registers, clk_fabric  6.1 ps, pass      7.4 ps, pass      7.9 ps, pass
+skew, lanes 0 / 1 / 2       27.0 / 40.0 /     26.4 / 29.3 /     27.2 / 27.8 /
+                            29.7 ps           24.7 ps           22.6 ps
+clk_core insertion          357.2 to 461.7    258.7 to 342.2    203.3 to 275.2
+                            (mean 433.4)      (mean 315.6)      (mean 249.3)
+SRAM clock lead, least      -                 -                 86.8 ps, pass
+==========================  ================  ================  ================
+
+The worst port register is record_accepted at every corner (892 clk_core port registers). Lane 1
+at SS fails its 30 ps (40.0 ps): its early end is lane 1 registers on ungated leaves shared with
+lane 2 (clkbuf_leaf_78, 79, 98 and 129 of the register tree), which the clock skew stage kept, since
+the two lanes' windows disagree there and no leaf of lane 1 behind the same clock source stood
+within 30 um. The target therefore exits with an error; every other rule passes
+(floorplan 10 of 10, threshold mix 20.40% SLVT with none in the tree or the flip-flops, 94,362
+instances with taps, fill and decap left out). Scan shift on the final netlist passes (16
+chains, 11,741 flops, 1,540 shift cycles), and so does the four-state run (9 control outputs).
+
+Sign-off of the base, run ``repair-layout``
+-------------------------------------------
+
+``signoff run signoff/fmm_engine.toml -j 11 --record --out build/signoff/base`` on the final
+database (the flow of commit fc786d9), 50 minutes, beside the own checks, the scan shift and
+four-state simulations and ``make views VARIANT=base`` (which wrote every view)::
+
+  FAIL  slack        41 of 42 items passed, 1882 s
+          fail setup/func/SS: -0.003869 ns (at least 0), exp_req_addr[12] to u_exp_port.lane_select[0]$_DFF_P_/D; 1 of 24896 endpoints miss, by 0.003869 ns in all
+  PASS  clocks       16 of 16 items passed, 2600 s
+  PASS  drc          3 of 3 items passed, 2637 s
+  PASS  gatesim      22 of 22 items passed, 2663 s
+  PASS  mutants      2 of 2 items passed, 2829 s
+  PASS  rtl          7 of 7 items passed, 3012 s
+  SIGNOFF FAIL fmm_engine-base (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, level
+
+Worst slacks (ps): setup +197.3 TT, +260.7 FF; hold +6.7 SS, +7.6 TT, +1.9 FF; shift setup +730.1
+at SS. Electrical: slew 0.3119 ns at SS (limit 0.32), capacitance 16.22 fF. Clocks: clock-pin
+slew 53.9 ps at TT; port skew on clk_core 28.3, 26.7 and 25.9 ps at SS, TT and FF (record_accepted;
+the command's bar is 62.5 ps). IR drop 1.25% VDD and 1.31% VSS, power 86.50 mW at TT. Coverage
+99.822% of lines and 99.747% of branches; mutants 30 of 30 and 20 of 20, 90.0% of each by the
+bench alone. The RTL match passed with 474 of 37,037 compare points on 20,000 random cycles.
+
+The failing path enters at ``exp_req_addr[12]``, whose input delay of 560 ps counts from the
+clock pin of ``rec_data[261]`` (462.6 ps at SS, the register the constraints pick at the clock's
+mean arrival), and runs through two hold buffers of the ECO round (``hold10585``, 82 ps, and
+``hold10556``, 81 ps) to ``u_exp_port.lane_select[0]``, behind the expansion port's request gate,
+which the clock skew stage delayed by two stages. The last-repairs stage read +6.3 ps of setup at
+SS with SS, TT and FF loaded in one session. The final database timed in an OpenSTA session with
+SS alone, the flow's constraints and the sign-off's SS extraction reads the sign-off's figure::
+
+  Startpoint: exp_req_addr[12] (input port clocked by clk_core)
+                                     1597.8787   data arrival time
+                                     1594.0099   data required time
+                                       -3.8687   slack (VIOLATED)
+
+So the miss is the flow's multi-corner timing, not the extraction. The threshold swap stage, the
+one that repairs setup without moving a wire, runs before the clock skew stage; no later stage
+repairs setup, and none judges it with one corner loaded. That is the next change, followed by
+the final stage and a new sign-off run; neither was run in this session.
 
 Revision B, run ``revb-repair-layout``
 --------------------------------------
 
 ``make grt VARIANT=revb`` from the base netlist in the fixed outline (55.39%): placement 88,020
 instances (+31.7 ps), clock tree SS setup +12.5 ps, hold +5.4 ps (12 leaf nets split by 26
-buffers). The first global route had no overflow (GRT-0096 total 0), and the repair that follows
-it (140 slew buffers, 47 setup buffers, 302 hold buffers, detailed placement) left the
-incremental route congested::
+buffers). The first global route ended with no overflow (GRT-0096 total 0), and the repair that
+follows it added 140 slew buffers, 47 setup buffers and 302 hold buffers. The stage then stopped::
 
   grt: SS setup_ps -21.1 hold_ps -37.3
   Error: grt.tcl, 54 grt: global route overflows, see build/revb/reports/grt_congestion.rpt
 
 The report lists seven gcells in one column, x 26.79 to 27.36 um and y 67.83 to 71.82 um, each
-at a usage of about 220 against a capacity of 26. That column is the east side of the front-end
-channel, against the pin edge of the second particle buffer (x 28.89 um), and the nets in it
-are the buffer's read data and the gated clocks of lane 0's setup unit. The cause has not been
-found, and revision B has not been routed.
+at a usage of about 220 against a capacity of 26, on the east side of the front-end channel
+(the pin edge of the second particle buffer is at x 28.89 um); the nets in it are the buffer's
+read data and the gated clocks of lane 0's setup unit.
+
+That overflow was never in a finished route. The router writes its congestion report when the
+first pass of a route overflows, before its extra iterations, and leaves the file in place when
+the iterations remove the overflow. A copy of the stage that routed once more after the repair
+showed it: its report carried the time of the first route (21:53, while that route ran to
+21:53:46), held the same seven gcells with the same usage, and the incremental route after the
+repair, given a report file of its own, wrote none. The stage had judged the file, not the
+route. It now reads the overflow from the final congestion table of the first route's own
+output (GRT-0096, captured with ``utl::teeStringBegin``; a missing table stops the stage), and
+fails on a report of the incremental route, which prints no table. The parser read 0 from the
+base's and revision B's logs, 194 from an edited log and stopped on text without a table.
+
+Run ``revb-repair-grt`` is ``make grt VARIANT=revb`` with that stage (commit 7b07a8d) on the
+cached clock-tree database; it redid only the global route::
+
+  grt: first global route, final overflow 0
+  grt: SS setup_ps -21.1 hold_ps -37.3
+  grt: no overflow
+
+Its worst setup path at SS (-21.1 ps) runs in lane 0's setup unit through a hold buffer and
+three placement buffers on long nets; its worst hold path at FF (-40.3 ps) is a scan shift path
+in lane 0 with 71 ps between the two registers' clocks. Only 13 cells moved more than 2 um in
+the repair's legalization, none of them a clock cell. The previous RTL's revision B reached
+its sign-off (run ``revb-signoff``) from a global route at -102.8 ps setup and -35.7 ps hold at
+SS (runs/revb-grt-corner.rst). The base's global route was not run again with the new stage:
+its database is unchanged, and its log's final table reads 0 overflow.
+
+Revision B's detailed route was not started in this session: a detailed route takes 30 to
+39 GB, and the base's ECO round and its later stages, each with a detailed route, held the
+machine's 47 GB.
 
 Function and CI
 ---------------
@@ -191,5 +326,5 @@ CI dry runs (``.ci/run`` in a fresh clone, empty HOME) on this RTL:
 - commit c5cc501: 9 steps passed. Mutants 30 of 30 and 20 of 20 (one of the control draw proved
   equivalent and replaced), 27 of 30 and 18 of 20 by the bench alone; coverage as before.
 
-Not run on this RTL: the gate-level bench, equivalence, the RTL match, scan shift on a final
-netlist, and every layout item of the sign-off command, since no final database exists.
+Not run on this RTL: anything on revision B past its global route (detailed route, the ECO
+round and later stages, its sign-off, own checks, scan shift and views).

@@ -43,5 +43,7 @@ skew-chain,base,3,final,81616,95329,50.00,2.7,0.0,3.4,0,0,12501,19.91,skew-chain
 revb-skew-chain,revb,3,final,81616,93756,54.99,10.0,0.0,2.0,0,0,12364,19.86,skew-chain.rst
 repair-layout-ce5a1e2,base,3,route stopped (RTL changed at d61e2d4),84089,89879,50.00,-9.6,,-0.4,0,not run,,,repair-layout.rst
 revb-repair-layout-ce5a1e2,revb,3,grt stopped (RTL changed at d61e2d4),84089,,54.98,-151.3,,-14.2,0,not run,,,repair-layout.rst
-revb-repair-layout,revb,3,grt stopped (overflow),82625,88020,55.39,-21.1,,-37.3,7 gcells,not run,,,repair-layout.rst
+revb-repair-layout,revb,3,grt stopped (a congestion report left by the first route's first pass; final overflow 0),82625,88020,55.39,-21.1,,-37.3,0,not run,,,repair-layout.rst
 repair-layout,base,3,route,82625,88216,50.36,2.6,,-3.7,0,0 (router),,,repair-layout.rst
+revb-repair-grt,revb,3,grt,82625,88020,55.39,-21.1,,-37.3,0,not run,,,repair-layout.rst
+repair-layout-final,base,3,final,82611,94362,50.36,-3.9,-3.9,1.9,0,0,12368,20.40,repair-layout.rst

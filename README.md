@@ -10,27 +10,39 @@ ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines from one frozen netlist: the base revision and revision B (a north
 edge 7.92 um lower, at 55% starting utilization).
 
-<img src="runs/base_routed.png" width="420" alt="Base revision, final database of run skew-chain, previous RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
+<img src="runs/base_final_repair.png" width="420" alt="Base revision, final database of run repair-layout, this RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
 
-Base revision (left, run `skew-chain`) and revision B (right, run
-`revb-skew-chain`): cells and SRAMs of each final database of the previous
-RTL (drawn by the final stage, flow/picture.py).
+Base revision (left, run `repair-layout`, this RTL) and revision B (right,
+run `revb-skew-chain`, the previous RTL): cells and SRAMs of each final
+database (drawn by the final stage, flow/picture.py).
 
 **Neither revision is signed off on the current RTL.** The RTL changed at
 commits ce5a1e2 and d61e2d4 to mend two faults, each caught by a new test that fails on
 the previous RTL: a P2M pair that launched exactly one cycle after the last
 issue slot lost its term-0 read to the earlier pair's term-44 write in bank
 0, and either reset could change the data of an open transfer in the
-configuration or status crossing. The layout of this RTL at commit
-37bef24 (runs `repair-layout` and `revb-repair-layout`,
-runs/repair-layout.rst) has reached a detailed route with 0 violations on
-the base (runs/base_route_repair.png) and a global route that overflows
-beside the second particle buffer on revision B. None of its final figures
-exist yet.
+configuration or status crossing.
 
-The figures in the table below are those of the previous RTL (rtl/ of
-commit c47dd76), built and signed off at commit aad04fe, unless a row names
-this RTL:
+- Base revision, run `repair-layout` (runs/repair-layout.rst): the final
+  database of this RTL, built with the flow of commit fc786d9, ends in
+  SIGNOFF FAIL on one item: `slack` misses setup at SS by 3.9 ps at one
+  endpoint of 24,896 (input `exp_req_addr[12]` to
+  `u_exp_port.lane_select[0]`). Every other item of the run passed (table
+  and Status below). The flow's own timing read +6.3 ps there: its repair
+  stages time the three corners in one session, and the sign-off times each
+  corner alone; an OpenSTA session with SS alone and the flow's constraints
+  reads the same -3.9 ps. Port-register skew meets the specification's 30
+  ps at every corner; skew within lane 1 reads 40.0 ps at SS.
+- Revision B: its global route of this RTL has no overflow (run
+  `revb-repair-grt`); the overflow that had stopped it was a congestion
+  report that the router writes before the extra iterations of its first
+  route, which then removed it. Its detailed route was not started, since
+  each detailed route takes 30 to 39 GB and the base's stages held the
+  machine's 47 GB.
+
+The revision B figures in the table below, and base rows marked so, are
+those of the previous RTL (rtl/ of commit c47dd76), built and signed off at
+commit aad04fe:
 
 - Base revision, run `skew-chain` (runs/skew-chain.rst): SIGNOFF FAIL with
   27 items passed and `rtl` failed (the register match left 94 registers
@@ -47,9 +59,10 @@ SIGNOFF PASS (runs/release-1.0.rst): run `base-release-2` (29 passed) and run
 18 of 20 mutants against bars of 85% and 70%.
 
 Open (Status below, each in signoff/pending where it is a target): the
-layout and sign-off of this RTL on both revisions; skew within a lane (30
-ps); port-register skew (30 ps, the specification's figure); and the wall
-time of a clean-checkout `make signoff`.
+base's setup miss of 3.9 ps at SS and its sign-off; the layout and sign-off
+of revision B on this RTL; skew within a lane (30 ps; base lane 1 at SS);
+port-register skew on revision B (the base meets the specification's 30 ps);
+and the wall time of a clean-checkout `make signoff`.
 
 RTL: changed at commits ce5a1e2 (the P2M launch and the two crossings) and
 d61e2d4 (the configuration crossing's final flag, off the clock gate, for
@@ -60,49 +73,44 @@ coverage runs in CI.
 
 ## Targets and results
 
-Base figures come from run `skew-chain` and revision B figures from run
-`revb-skew-chain` (runs/skew-chain.rst, runs/runs.csv), both at commit
-aad04fe on the previous RTL, unless the row names another: the final
-database of each is built from the threshold-swapped database of its ECO
-round (runs `eco-cross` and `revb-eco`) through the clock skew stage, the
-last-repairs stage, fill and GDS, then signed off with `signoff run
---record` and measured by the own checks. Rows marked with an older run were
-not measured again on those databases. Rows marked "this RTL" come from the
-runs `repair-layout` and `revb-repair-layout` (runs/repair-layout.rst) at
-commit 37bef24 or later, which had not reached a final database. Run
-`function` is `signoff run --only lock,design,bench,coverage,mutants` at
-commit 86ecf55.
+Base figures come from run `repair-layout` on this RTL (runs/repair-layout.rst, runs/runs.csv,
+runs/signoff.csv): its final database, built with the flow of commit fc786d9 from the routed
+database through the ECO round, the threshold swap, the clock skew stage, the last repairs, fill
+and GDS, then `signoff run --record` (SIGNOFF FAIL on `slack` alone) and the own checks.
+Revision B figures come from run `revb-skew-chain` (runs/skew-chain.rst) at commit aad04fe on
+the previous RTL, unless a row names another run; rows marked with an older run were not measured
+again on that database. Coverage and mutants of the base come from its sign-off run.
 Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
-| Target | Required | Base (run `skew-chain`) | Revision B (run `revb-skew-chain`) | Source |
+| Target | Required | Base (run `repair-layout`, this RTL) | Revision B (run `revb-skew-chain`, previous RTL) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +2.7 ps, passes | +10.0 ps, passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | +3.4 FF, +10.3 TT, +22.1 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +520.8 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3013 ns worst at SS (limit 0.32), capacitance 17.67 fF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | passes; 47.1 ps worst in run `eco-cross`, not read again | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
-| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | open: 45.0 ps clk_core at SS in run `eco-cross` (signoff `clocks`, whose bar is 62.5 ps), 33.4 ps clk_fabric; this RTL, clock tree before the ECO round, placement estimates at SS: 120.2 ps clk_core over 892 registers, 25.4 ps clk_fabric | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`); this RTL, as for the base: 69.8 and 14.7 ps | own `check_clocks.tcl`, signoff `clocks` |
-| Skew within a lane | 30 ps | 34.4 / 24.8 / 29.2 ps SS, 26.7 / 21.3 / 22.4 TT, 25.4 / 19.8 / 18.6 FF (lanes 0 / 1 / 2); open, lane 0 at SS only (52.4 / 27.1 / 32.6 at SS in run `eco-cross`) | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 72.9 ps least (front end), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 413.9 ps mean at SS (356.8 to 445.1), 299.8 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.34% VDD, 1.28% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
-| Power | reported | 86.76 mW at TT | 87.03 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 router markers in the clock skew stage's route of 879 nets (23 min, 34.6 GB peak); 0 in the ECO round of run `eco-cross`; this RTL: 0 after the first detailed route (1 h 53 min, 30.2 GB peak) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | -3.9 ps at one endpoint of 24,896 (input exp_req_addr[12] to u_exp_port.lane_select[0]), fails; +197.3 TT, +260.7 FF ps | +10.0 ps, passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | +1.9 FF, +7.6 TT, +6.7 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +730.1 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3119 ns worst at SS (limit 0.32), capacitance 16.22 fF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 53.9 ps worst, passes | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
+| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | 28.3 SS, 26.7 TT, 25.9 FF ps clk_core (record_accepted, 892 registers), 6.1, 7.4, 7.9 ps clk_fabric; passes (the sign-off command's `clocks` reads the same) | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`); this RTL, as for the base: 69.8 and 14.7 ps | own `check_clocks.tcl`, signoff `clocks` |
+| Skew within a lane | 30 ps | 27.0 / 40.0 / 29.7 ps SS, 26.4 / 29.3 / 24.7 TT, 27.2 / 27.8 / 22.6 FF (lanes 0 / 1 / 2); open, lane 1 at SS | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 86.8 ps least (lane 2), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 433.4 ps mean at SS (357.2 to 461.7), 315.6 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.25% VDD, 1.31% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
+| Power | reported | 86.50 mW at TT | 87.03 mW at TT | signoff `power` |
+| Detailed route | no violation | 0 violations in the ECO round's route of every wire (1 h 57 min, 38.6 GB peak), in the clock skew stage's route of 1,875 nets (25 min, 36.2 GB) and in the last repairs' route of 71 nets (20 min, 33.4 GB) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | the same | signoff |
-| Equivalence, RTL match, gate-level bench | pass | equivalence and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
+| Equivalence, RTL match, gate-level bench | pass | equivalence, the RTL match and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
 | Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 95,329 in the final database (taps, fill and SRAMs aside); this RTL: 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 94,362 in the final database (taps, fill and SRAMs aside); 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | 14 | netlist |
-| Starting utilization | 50% base, 55% revision B | this RTL: 50.36% in the outline fixed at RTL freeze (previous RTL 50.00%) | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
+| Starting utilization | 50% base, 55% revision B | 50.36% in the outline fixed at RTL freeze | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 33,604.5 um2 | 35,703.9 um2, the outline fixed at RTL freeze (flow/settings.tcl) | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
-| SLVT share | at most 28% of instances | 19.91%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
-| Coverage | 90% of lines and branches | this RTL: 99.822% of lines, 99.747% of branches (CI dry run at commit c5cc501) | the same | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | this RTL: 30 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 27 of 30 and 18 of 20, which binds at a release (CI dry run at commit c5cc501) | the same | signoff `mutants` |
-| Scan shift, every chain | passes | 16 chains, 11,736 flops, 1,538 shift cycles on the final netlist, pass | the same, pass | own `scan_shift.sh` |
+| SLVT share | at most 28% of instances | 20.40%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
+| Coverage | 90% of lines and branches | 99.822% of lines, 99.747% of branches (sign-off run) | the same RTL and bench: as the base | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 90.0% of each, which binds at a release (sign-off run) | the same RTL and bench: as the base | signoff `mutants` |
+| Scan shift, every chain | passes | 16 chains, 11,741 flops, 1,540 shift cycles on the final netlist, pass | 16 chains on the previous RTL's final netlist, pass | own `scan_shift.sh` |
 | Four-state, control outputs | none unknown after reset | 9 outputs pass | 9 outputs pass | own `four_state.sh` |
 
 
@@ -151,8 +159,13 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   a stronger buffer, moves registers off leaves shared by two lanes (only to
   a leaf behind the same clock source: the same clock gate or the ungated
   root), adds or removes BUFx2 stages ahead of tree nodes whose leaves are
-  all early or all late (where setup allows), repairs the hold misses this
-  makes and routes the touched nets again (runs/eco-skew.rst). It compares
+  all early or all late (where setup allows), gives a late node with no
+  stage to remove an earlier net of the tree nearby (same clock source and
+  polarity, within 40 um), repairs the hold misses this makes and routes
+  the touched nets again (runs/eco-skew.rst, runs/repair-layout.rst). It
+  judges each lane's registers against the lane's window, and the clk_core
+  registers on port paths against 22 ps at SS on either side of the clock's
+  mean arrival (the specification's budget is 30 ps at every corner). It compares
   every register's clock source before and after its edits and stops on any
   difference. It writes build/VARIANT/5_eco_skew.odb and its extraction,
   which the last-repairs stage reads.
@@ -223,7 +236,7 @@ committed files.
 ## Status
 
 Closed (an item on a layout names its run; every such run is of the
-previous RTL, rtl/ of commit c47dd76):
+previous RTL, rtl/ of commit c47dd76, unless it names this RTL):
 
 - Specification, interface and arithmetic, with the model's range analysis
   and error bounds, and the planned size corrected from synthesis. The P2M
@@ -319,45 +332,66 @@ previous RTL, rtl/ of commit c47dd76):
   on a copy of the stage without the condition (14 registers on the base).
   Revision B: SIGNOFF PASS in run `revb-skew-chain` on its final database
   (setup +10.0 ps at SS, hold +2.0 ps at SS), with the pin check passing.
+- Base revision, this RTL (run `repair-layout`): every stage from
+  synthesis to GDS with 0 routing violations, and in its sign-off run every
+  item but `slack` passes (DRC, LVS, equivalence, the RTL match, the
+  gate-level bench, crossings, clocks, electrical, IR drop 1.31%, power
+  86.50 mW at TT, coverage and mutants among them). Port-register skew
+  meets 30 ps at SS, TT and FF (28.3, 26.7 and 25.9 ps on clk_core).
 - Hand-off views (`make views`) and integration notes with generated pin
-  tables. `make views VARIANT=revb` wrote every view from the final
-  database of run `revb-skew-chain` (SPEF at three corners, SDC of both
-  modes, Liberty at SS, TT and FF, each corner in a session of its own), and
-  `make views VARIANT=base` wrote every view from the final database of run `skew-chain` (the same set). Views are not committed.
+  tables. `make views VARIANT=base` wrote every view from the base's final
+  database of this RTL (run `repair-layout`: GDS, netlist, SPEF at SS, TT
+  and FF, SDC of both modes, a LEF abstract with obstructions on M1 to M8,
+  Liberty at SS, TT and FF, each corner in a session of its own, and the
+  pin file). Revision B's views were last written from the previous RTL's
+  final database (run `revb-skew-chain`). Views are not committed.
+- Global route stage: it reads the overflow from the final congestion
+  table of the route's own output, since the router leaves a congestion
+  report from the first pass of a route whose extra iterations then remove
+  the overflow (that report had stopped revision B's global route of this
+  RTL, runs/repair-layout.rst). Revision B's global route of this RTL has
+  no overflow (run `revb-repair-grt`).
 
 Open (each target stands in signoff/pending):
 
-- Layout and sign-off of the current RTL (commit d61e2d4), both
-  revisions (runs/repair-layout.rst). The base has a detailed route with 0
-  violations. The ECO round, the threshold swap, the clock skew stage, the
-  last repairs, the final stage and sign-off remain. Revision B's global
-  route after repair overflows in one gcell column at x 26.8 to 27.4 um, y
-  67.8 to 71.8 um (the east side of the front-end channel, at the pin edge
-  of the second particle buffer), and the cause is not yet found. Neither
-  revision is signed off on this RTL.
+- Base sign-off of the current RTL (commit d61e2d4; run `repair-layout`,
+  runs/repair-layout.rst). Its final database (flow of commit fc786d9)
+  ended in SIGNOFF FAIL with 27 items passed and `slack` failed: setup at
+  SS misses by 3.9 ps at one endpoint of 24,896 (input exp_req_addr[12] to
+  u_exp_port.lane_select[0], through two hold buffers of the ECO round).
+  The flow's stages time SS, TT and FF in one session and read +6.3 ps
+  there; an OpenSTA session with SS alone and the flow's constraints reads
+  the sign-off's -3.9 ps. No stage after the clock skew stage repairs setup,
+  and no stage times setup with one corner alone, so a threshold swap on
+  that path, judged as the sign-off judges it, is the next step.
+- Layout and sign-off of revision B on the current RTL. Its global route
+  has no overflow (run `revb-repair-grt`: SS setup -21.1 ps, hold -37.3 ps,
+  FF hold -40.3 ps, where the previous RTL reached sign-off from -102.8 and
+  -35.7 ps). Detailed route, the ECO round and the later stages were not
+  run.
 - Port-register skew (own check in scripts/check_clocks.tcl, 30 ps from the
   clock's mean arrival at every corner, the specification's budget). The
-  previous RTL's signed-off databases read 45.0 ps (base, run `eco-cross`)
-  and 55.0 ps (revision B, run `revb-signoff`) on clk_core at SS, judged in
-  the sign-off command against its own bar of 62.5 ps. This RTL's clock
-  trees read 120.2 ps (base) and 69.8 ps (revision B) at SS on placement
-  estimates, before the ECO round's skew repair. No stage yet places port
-  registers near the mean arrival.
-- Skew within a lane (own check, 30 ps). On the previous RTL's final
-  databases at SS: base 34.4 / 24.8 / 29.2 ps for lanes 0 / 1 / 2 (run
-  `skew-chain`), revision B 67.9 / 34.1 / 26.7 ps (run `revb-skew-chain`).
-  Cause (runs/eco-skew.rst, runs/skew-chain.rst): the ECO round's skew
-  repair puts BUFx2 delay stages where a leaf driver stands, and its slew
-  repair then moves the driver, so the stage drives a long wire. The clock
-  skew stage resizes those stages and rebalances the leaves on extracted
-  wires. Revision B's lane 0 is then bound by stages at the corner where the
-  second particle buffer meets its bank and by lane-0 registers on ungated
-  leaves shared with lane 1, with no lane-0 leaf of the same clock source
-  within 30 um. Closing it would need those registers placed beside a leaf
-  of their own lane at the clock tree stage.
+  base's final database of this RTL meets it: clk_core 28.3 ps at SS, 26.7
+  at TT and 25.9 at FF (worst record_accepted), clk_fabric 6.1, 7.4 and 7.9
+  ps (run `repair-layout`). The clock skew stage now judges the clk_core
+  port registers against 22 ps at SS about the mean and gives a late node
+  an earlier feed of the tree nearby. Revision B is not laid out on this
+  RTL; its previous layout read 55.0 ps (run `revb-signoff`), so the target
+  stays open until revision B's final database meets it.
+- Skew within a lane (own check, 30 ps at every corner). The base's final
+  database of this RTL reads 27.0 / 40.0 / 29.7 ps for lanes 0 / 1 / 2 at
+  SS, 26.4 / 29.3 / 24.7 at TT and 27.2 / 27.8 / 22.6 at FF: lane 1 fails at
+  SS. Its early end is lane 1 registers on ungated leaves of the register
+  tree shared with lane 2 (clkbuf_leaf_78, 79, 98 and 129), which the clock
+  skew stage keeps, since the two lanes' windows disagree there and no leaf
+  of lane 1 behind the same clock source stands within 30 um. Closing it
+  would need those registers placed beside a leaf of their own lane at the
+  clock tree stage. Revision B's previous layout read 67.9 / 34.1 / 26.7 ps
+  at SS (run `revb-skew-chain`).
 - The base's last whole sign-off run on the previous RTL (run `skew-chain`)
   failed `rtl` while an `--only rtl` run on the same database passed
-  (runs/skew-chain.rst). The cause is not known, so a whole run on this
-  RTL's final database may show it again.
+  (runs/skew-chain.rst). The whole run on this RTL's final database passed
+  `rtl` (7 of 7, with 474 of 37,037 compare points resting on 20,000 random
+  cycles), but the earlier cause is not known.
 - A clean-checkout run of `make signoff` for both revisions has not been
   timed as one command (see Running it).
