@@ -40,9 +40,9 @@ configuration or status crossing.
   each detailed route takes 30 to 39 GB and the base's stages held the
   machine's 47 GB.
 
-The revision B figures in the table below, and base rows marked so, are
-those of the previous RTL (rtl/ of commit c47dd76), built and signed off at
-commit aad04fe:
+The revision B figures in the table below are those of the previous RTL
+(rtl/ of commit c47dd76), built and signed off at commit aad04fe, whose
+last runs were:
 
 - Base revision, run `skew-chain` (runs/skew-chain.rst): SIGNOFF FAIL with
   27 items passed and `rtl` failed (the register match left 94 registers
