@@ -336,7 +336,7 @@ to them are ignored. Outside resets the slave inserts no wait state.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
+     - 0x1
      - bit 0 ``cfg_pending``, bit 1 ``busy`` (1 while the engine is not idle
        as defined under Configuration changes, so an open batch with no
        record left reads 0), bits 3:2 mode in force in the core, coded as
@@ -388,9 +388,9 @@ the release brings the cleared counters.
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set. ``IRQ_STATUS`` bits are set by events in the core
 and cleared by writing 1. A bit is set at most 40 fabric cycles after its
-event. Events raised while the fabric side is in reset are lost, and so can be
-events raised in the core less than 40 fabric cycles before a core reset. The
-events are:
+event. Events raised while the fabric side is in reset can be lost, and so can
+be events raised in the core less than 40 fabric cycles before a core reset.
+The events are:
 
 - ``batch_done``: the engine became idle after a record with ``batch_end``,
   with every potential and leaf-done event sent. A core reset ends the batch
