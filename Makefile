@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn gplace place cts grt route eco eco-vt eco-skew eco-fix final picture check ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn gplace place cts grt route eco eco-vt eco-skew eco-fix eco-setup final picture check ci-flow clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -52,6 +52,7 @@ eco: $(BUILD)/5_eco.odb
 eco-vt: $(BUILD)/5_eco_vt.odb
 eco-skew: $(BUILD)/5_eco_skew.odb
 eco-fix: $(BUILD)/5_eco_fix.odb
+eco-setup: $(BUILD)/5_eco_setup.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png
 picture: $(BUILD)/3_place.png
 
@@ -178,10 +179,23 @@ $(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
 	openroad -threads 8 -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)
 	touch $@
 
+# Last setup misses, timed as sign-off times them (one corner per session, the extraction read
+# before the constraints), closed by threshold swaps that keep every wire (flow/eco_setup.tcl). Its
+# database is the input of the final stage.
+$(BUILD)/stamps/eco_setup.hash: $(BUILD)/5_eco_fix.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco_fix.spef flow/eco_setup.tcl $(ROUTE_INPUTS),$(VARIANT))
+
+$(BUILD)/5_eco_setup.odb: $(BUILD)/stamps/eco_setup.hash
+	ECO_SETUP_STEP=setup $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/logs/5_eco_setup.log | (grep -E '^eco_setup|Error' || true)
+	ECO_SETUP_STEP=hold ECO_SETUP_CORNER=FF $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee -a $(BUILD)/logs/5_eco_setup.log | (grep -E '^eco_setup|Error' || true)
+	ECO_SETUP_STEP=hold ECO_SETUP_CORNER=TT $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee -a $(BUILD)/logs/5_eco_setup.log | (grep -E '^eco_setup|Error' || true)
+	ECO_SETUP_STEP=report $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee -a $(BUILD)/logs/5_eco_setup.log | (grep -E '^eco_setup|Error' || true)
+	touch $@
+
 # FILL, FINAL DATABASE AND GDS
 # ECO=0 takes the routed database as it stands, to judge a route without the ECO round.
 ECO ?= 1
-FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_fix.odb)
+FINAL_INPUT := $(if $(filter 0,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco_setup.odb)
 
 $(BUILD)/stamps/final.hash: $(FINAL_INPUT) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(ROUTE_INPUTS),$(VARIANT) $(ECO))

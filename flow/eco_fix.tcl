@@ -34,9 +34,6 @@ read_db $build/5_eco_skew.odb
 set lib_corners {SS TT FF}
 source flow/corners.tcl
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The clock skew stage writes the extraction of its own route, or a copy of the ECO round's when
@@ -44,6 +41,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner $lib_corners {
   read_spef -corner $corner $build/5_eco_skew.spef
 }
+# The constraints are read after the extraction: their port budgets take as reference the register
+# at the mean clock arrival when they are read, and with the extraction loaded that is the register
+# that sign-off takes. Read before it, on the base revision's last-repairs database of run
+# repair-layout, they took another register, 10 ps earlier, and the input path from
+# exp_req_addr[12] read +6.3 ps of setup at SS where sign-off reads -3.9 ps.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports

@@ -54,14 +54,19 @@ read_db $input
 set lib_corners {SS TT FF}
 source flow/corners.tcl
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner $lib_corners {
   read_spef -corner $corner $input_spef
 }
+# The constraints are read after the extraction: their port budgets take as reference the register
+# at the mean clock arrival when they are read, and with the extraction loaded that is the register
+# that sign-off takes. Read before it, on the base revision's last-repairs database of run
+# repair-layout, they took another register, 10 ps earlier, and the input path from
+# exp_req_addr[12] read +6.3 ps of setup at SS where sign-off reads -3.9 ps.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
@@ -706,6 +711,118 @@ proc leaf_sinks {driver} {
   }
   return $count
 }
+# A shared leaf whose registers could not all move that way is split instead when one of its lanes
+# needs a later clock and every other group on it may stay: that lane's registers on the leaf move
+# to a new leaf buffer behind the shared leaf, fed by the shared leaf's output (so the clock source
+# stays) and placed at their centre, which delays them by about one stage. The new leaf is a BUFx2
+# stage for up to the rehome count of registers and a copy of the shared leaf's buffer above it.
+# Its registers' arrivals are read once it is connected, and it counts as a leaf below the shared
+# leaf, so the node edits below keep both in their windows. On the base revision's final database
+# of run repair-layout, lane 1 had 9 registers on three leaves of the ungated tree that clock
+# mostly lane 2 (clkbuf_leaf_78, _79 and _129), 45 to 50 ps ahead of the lane's latest registers,
+# and 19 on clkbuf_leaf_98 beside one register of lane 2, with no leaf of lane 1 within the reach
+# above. A first form of this split fed the new leaf from the shared leaf's input net: that net
+# then took a placement estimate in place of its extraction, which read its far leaves 30 ps late,
+# and the shared leaves' own lanes moved out of their windows.
+set split_leaves [dict create]
+proc split_later_lane {driver} {
+  set driver_inst [$::block findInst $driver]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+    return 0
+  }
+  report_worst_slack -max > /dev/null
+  set groups [dict create]
+  set members [dict create]
+  set ports [dict create]
+  foreach inst [leaf_registers $driver] {
+    set lane [lane_of $inst]
+    set time [late_arrival [$inst findITerm CLK]]
+    if {$lane ne ""} {
+      dict lappend groups $lane $time
+      dict lappend members $lane $inst
+    }
+    if {[dict exists $::port_set [string map {\\ {}} [$inst getName]]]} {
+      dict lappend ports [expr {$lane eq "" ? "other" : $lane}] $time
+    }
+  }
+  set later {}
+  dict for {lane values} $groups {
+    lassign [group_range $lane $values] low high
+    if {$low >= 1 && $high >= 1} {
+      lappend later $lane
+    } elseif {[group_side $lane $values] != 0} {
+      return 0
+    }
+  }
+  if {[llength $later] != 1} {
+    return 0
+  }
+  set lane [lindex $later 0]
+  # Port registers that stay must lie in the port span, and those that move must allow a stage.
+  dict for {owner values} $ports {
+    if {$owner ne $lane && [group_side port $values] != 0} {
+      return 0
+    }
+    if {$owner eq $lane} {
+      lassign [group_range port $values] low high
+      if {$high < 1} {
+        return 0
+      }
+    }
+  }
+  set insts [dict get $members $lane]
+  set master [expr {[llength $insts] <= $::skew_rehome_registers ? $::stage_master : [$driver_inst getMaster]}]
+  set name eco_skew_${::pass}_leaf_[dict size $::split_leaves]
+  set leaf [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect [[clock_output $driver_inst] getNet]
+  [$leaf findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr ::rehomed
+  }
+  $leaf setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  $leaf setPlacementStatus PLACED
+  report_worst_slack -max > /dev/null
+  set new_groups [dict create]
+  foreach inst $insts {
+    set time [late_arrival [$inst findITerm CLK]]
+    dict lappend new_groups $lane $time
+    if {[dict exists $::port_set [string map {\\ {}} [$inst getName]]]} {
+      dict lappend new_groups port $time
+    }
+  }
+  set low -1000
+  set high 1000
+  dict for {group values} $new_groups {
+    lassign [group_range $group $values] group_low group_high
+    set low [expr {max($low, $group_low)}]
+    set high [expr {min($high, $group_high)}]
+  }
+  dict set ::ranges $name [list $low $high]
+  dict set ::offsets $name 0
+  dict set ::all_leaves $name $new_groups
+  dict set ::below $name [list $name]
+  dict set ::depth $name [expr {[dict get $::depth $driver] + 1}]
+  dict for {node drivers} $::below {
+    if {$node ne $name && $driver in $drivers} {
+      dict lappend ::below $node $name
+    }
+  }
+  dict set ::split_leaves $name $driver
+  set sorted [lsort -real [dict get $new_groups $lane]]
+  puts $::skew_report [format "  leaf %s: its %d registers of %s move to new leaf %s (%s) behind it, now %.1f-%.1f ps" \
+    $driver [llength $insts] $lane $name [$master getName] [lindex $sorted 0] [lindex $sorted end]]
+  return 1
+}
 dict for {driver lanes} $all_leaves {
   lassign [dict get $ranges $driver] low high
   if {$low <= $high} {
@@ -734,6 +851,7 @@ dict for {driver lanes} $all_leaves {
     continue
   }
   set done 1
+  set unhomed {}
   foreach inst $movers {
     set lane [lane_of $inst]
     set best ""
@@ -756,8 +874,7 @@ dict for {driver lanes} $all_leaves {
       }
     }
     if {$best eq ""} {
-      puts $skew_report [format "  leaf %s: no leaf of %s behind the same clock source within %.0f um for %s" $driver $lane $skew_rehome_distance [$inst getName]]
-      set done 0
+      lappend unhomed $inst
       continue
     }
     set pin [$inst findITerm CLK]
@@ -766,18 +883,27 @@ dict for {driver lanes} $all_leaves {
     incr rehomed
     puts $skew_report [format "  register %s moves from leaf %s to leaf %s, %.1f um away" [$inst getName] $driver $best $best_distance]
   }
-  if {$done} {
-    # The leaf's range is now its kept lane's alone, and its port registers' if it has any. A
-    # moved register that is a port register takes its arrival out of the leaf's port group.
-    set kept_groups [dict create $keep [dict get $lanes $keep]]
-    set port_values {}
-    foreach inst [leaf_registers $driver] {
-      if {[dict exists $port_set [string map {\\ {}} [$inst getName]]]} {
-        lappend port_values [late_arrival [$inst findITerm CLK]]
+  if {[llength $unhomed]} {
+    if {![split_later_lane $driver]} {
+      foreach inst $unhomed {
+        puts $skew_report [format "  leaf %s: no leaf of %s behind the same clock source within %.0f um for %s" \
+          $driver [lane_of $inst] $skew_rehome_distance [$inst getName]]
       }
+      set done 0
     }
-    if {[llength $port_values]} {
-      dict set kept_groups port $port_values
+  }
+  if {$done} {
+    # The leaf's range is now that of the groups left on it: its lanes and its port registers.
+    report_worst_slack -max > /dev/null
+    set kept_groups [dict create]
+    foreach inst [leaf_registers $driver] {
+      set time [late_arrival [$inst findITerm CLK]]
+      if {[lane_of $inst] ne ""} {
+        dict lappend kept_groups [lane_of $inst] $time
+      }
+      if {[dict exists $port_set [string map {\\ {}} [$inst getName]]]} {
+        dict lappend kept_groups port $time
+      }
     }
     set low -1000
     set high 1000
@@ -1153,6 +1279,11 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
       remove_stages $inst 1
       dict set edits $node [expr {$count - 1}]
     } elseif {$count < 0 && $under} {
+      add_stages $inst 1
+      dict set edits $node [expr {$count + 1}]
+    } elseif {$count > 0 && $under && !$over && [dict exists $split_leaves $node] && $count < 3
+              && [worst_setup $node launch] >= $skew_stage_delay + $skew_setup_margin} {
+      # A new leaf that the estimate still puts early takes one more stage.
       add_stages $inst 1
       dict set edits $node [expr {$count + 1}]
     } else {
