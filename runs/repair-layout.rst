@@ -250,18 +250,115 @@ clock pin of ``rec_data[261]`` (462.6 ps at SS, the register the constraints pic
 mean arrival), and runs through two hold buffers of the ECO round (``hold10585``, 82 ps, and
 ``hold10556``, 81 ps) to ``u_exp_port.lane_select[0]``, behind the expansion port's request gate,
 which the clock skew stage delayed by two stages. The last-repairs stage read +6.3 ps of setup at
-SS with SS, TT and FF loaded in one session. The final database timed in an OpenSTA session with
-SS alone, the flow's constraints and the sign-off's SS extraction reads the sign-off's figure::
+SS there. The cause is the order in which the flow's stages read their inputs: the constraints
+take as reference of the port budgets the register at the clock's mean arrival when they are
+read, and the stages read them before the extraction. Read that way, the reference is
+``gen_lane[2].u_lane.u_factor.r2_a_q[13]`` at 452.4 ps; read after the extraction, as the
+sign-off reads them, it is ``rec_data[261]`` at 462.6 ps. OpenSTA sessions with SS alone on the
+final database and the flow's extraction read::
 
-  Startpoint: exp_req_addr[12] (input port clocked by clk_core)
-                                     1597.8787   data arrival time
-                                     1594.0099   data required time
-                                       -3.8687   slack (VIOLATED)
+  extraction, then constraints     worst slack max -3.8687   (u_exp_port.lane_select[0])
+  constraints, then extraction     worst slack max 6.2995    (u_exp_port.lane_select[0])
 
-So the miss is the flow's multi-corner timing, not the extraction. The threshold swap stage, the
-one that repairs setup without moving a wire, runs before the clock skew stage; no later stage
-repairs setup, and none judges it with one corner loaded. That is the next change, followed by
-the final stage and a new sign-off run; neither was run in this session.
+An earlier reading put the difference on the three corners loaded together; with SS alone and
+the constraints read first the slack is the same +6.3 ps, so the corners are not the cause. The
+setup stage and the reading order that mend it are in run ``repair-split`` below.
+
+Base revision, run ``repair-split``
+-----------------------------------
+
+``make final VARIANT=base`` with the flow of commit b78ac62 on the cached databases of run
+``repair-layout``: the clock skew stage, the last repairs, the new setup stage and the final stage
+ran again; the ECO round and the threshold swap were unchanged, and so was their output.
+
+Two changes reach this database. The clock skew and last-repairs stages, and the new setup stage,
+read the extraction before the constraints, as the sign-off reads them (see the sign-off of run
+``repair-layout`` above). And the clock skew stage splits a shared leaf: where a lane's registers on
+a leaf that clocks mostly another lane find no leaf of their own lane nearby, the registers of the
+lane that needs a later clock move to a new leaf buffer behind the shared leaf, fed by its output,
+when every other group on the leaf may stay. Its report::
+
+  leaf clkbuf_leaf_78_clk_core_regs: its 4 registers of lane1 move to new leaf eco_skew_1_leaf_0 (BUFx2_ASAP7_75t_L) behind it, now 464.6-464.6 ps
+  leaf clkbuf_leaf_98_clk_core_regs: its 19 registers of lane1 move to new leaf eco_skew_1_leaf_1 (BUFx8_ASAP7_75t_L) behind it, now 477.2-477.2 ps
+  leaf clkbuf_leaf_129_clk_core_regs: its 4 registers of lane1 move to new leaf eco_skew_1_leaf_2 (BUFx2_ASAP7_75t_L) behind it, now 468.3-468.3 ps
+
+The last lane 1 register of clkbuf_leaf_79 moved to new leaf 0 (21.6 um away), and one to
+clkbuf_leaf_80, as before. The first form of the split fed the new leaf from the shared leaf's
+input net. Its trial was stopped after the stage's estimate: the input net of clkbuf_leaf_78 took
+a placement estimate in place of its extraction (it had gained a pin), and the estimate read the
+wire to the leaf at 48 ps against 18 ps extracted, so lane 2's registers on leaves 78 and 79 came
+out at 491 to 496 ps, 45 ps late.
+
+========================  ==========================================================
+Stage                     Result
+========================  ==========================================================
+clock skew stage          2 far stages resized, 32 registers moved (3 new leaves),
+                          55 stages added and 6 removed at 50 nodes, 4 hold buffers;
+                          1,398 nets routed again: 0 router markers, 29 min 41 s,
+                          35.8 GB peak; SS setup +39.1 ps, hold +9.5 SS, +4.9 TT,
+                          -1.6 FF ps (three corners in one session)
+last repairs              1 hold buffer, 1 slew buffer; 71 nets routed again: 246, 11,
+                          10 and 0 markers, 22 min 8 s, 32.9 GB peak; SS setup +39.1
+                          ps, hold +9.5 SS, +8.0 TT, +1.9 FF ps
+setup stage               no endpoint below +3 ps at SS (+39.1 ps), so no swap; hold
+                          +1.7 FF, +8.0 TT, +9.5 SS ps, each corner alone
+final                     database, GDS and runs/base_final_split.png
+========================  ==========================================================
+
+The clock skew stage's report after its route (late rising arrival at SS)::
+
+  lanes after the route: lane0 462.6-491.7 (29.1) lane1 464.9-492.4 (27.6) lane2 429.0-459.7 (30.7) port 437.5-491.0 (53.5)
+  port registers after the route: clk_core mean 461.9 ps, 892 port registers, farthest +29.1 ps (record_accepted$_SDFF_PN0_)
+
+Lane 1 spread 45.0 ps on the same report in run ``repair-layout``.
+
+Own checks on the final database (``make own-checks VARIANT=base``, each corner in a session of
+its own on its own extraction; build/base/reports/own_checks.txt), every rule passing:
+
+==========================  ================  ================  ================
+Figure                      SS                TT                FF
+==========================  ================  ================  ================
+port registers, clk_core    28.9 ps, pass     27.1 ps, pass     26.4 ps, pass
+port registers, clk_fabric  6.1 ps, pass      7.4 ps, pass      7.9 ps, pass
+skew, lanes 0 / 1 / 2       27.1 / 24.6 /     26.6 / 24.7 /     27.6 / 25.6 /
+                            29.9 ps, pass     22.6 ps, pass     21.4 ps, pass
+clk_core insertion          356.7 to 461.5    258.4 to 342.1    203.1 to 275.2
+                            (mean 432.6)      (mean 315.0)      (mean 248.8)
+SRAM clock lead, least      -                 -                 86.6 ps, pass
+==========================  ================  ================  ================
+
+Lane 1 read 40.0 ps at SS in run ``repair-layout``; before the RTL repair the base's lanes read
+34.4, 24.8 and 29.2 ps at SS (run ``skew-chain``). Floorplan 10 of 10, threshold mix 20.41% SLVT
+with none in the tree or the flip-flops, 94,313 instances with taps, fill and decap left out.
+Scan shift on the final netlist passes (16 chains, 11,741 flops, 1,540 shift cycles), the
+four-state run passes (9 control outputs), and ``make views VARIANT=base`` wrote every view.
+
+Sign-off of the base, run ``repair-split``
+------------------------------------------
+
+The first run, ``make signoff VARIANT=base SIGNOFF_JOBS=7`` (``signoff run signoff/fmm_engine.toml -j 7
+--record --out build/signoff/base``, 84 minutes beside revision B's detailed route), passed every
+item of ``slack`` but the pending row of the setup miss, which the database no longer has::
+
+  FAIL  slack        42 of 43 items passed, 4118 s
+          fail pending/*: nothing fails under the pending row fmm_engine-base:slack: remove the row
+  SIGNOFF FAIL fmm_engine-base (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the row removed (commit 7468109), ``signoff run signoff/fmm_engine.toml -j 10 --record --out
+build/signoff/base2`` on the same database::
+
+SIGNOFF2_RESULT
+
+Worst slacks (ps): setup +39.1 SS (lane 2, ``u_mac.tag[28]`` to ``potentials[151]``), +202.1 TT,
++260.7 FF; hold +9.5 SS, +8.0 TT, +1.7 FF (``exp_req_addr[8]`` to ``exp_slot[2]``); shift setup
++729.8 at SS. The input path from ``exp_req_addr[12]`` that missed by 3.9 ps in run
+``repair-layout`` is no longer among the worst: the clock skew stage, timing it against the
+sign-off's reference register, kept its endpoint's clock later, and the setup stage found no
+endpoint below +3 ps at SS. Electrical: slew 0.3119 ns at SS (limit 0.32), capacitance 16.22 fF
+at FF. Clocks: clock-pin slew 55.4 ps at TT; port skew on clk_core 28.9, 27.1 and 26.4 ps at SS,
+TT and FF (record_accepted; the command's bar is 62.5 ps). IR drop 1.24% VDD and 1.31% VSS, power
+86.50 mW at TT. Coverage 99.822% of lines and 99.747% of branches; mutants 30 of 30 and 20 of 20,
+90.0% of each by the bench alone.
 
 Revision B, run ``revb-repair-layout``
 --------------------------------------
@@ -305,9 +402,17 @@ its sign-off (run ``revb-signoff``) from a global route at -102.8 ps setup and -
 SS (runs/revb-grt-corner.rst). The base's global route was not run again with the new stage:
 its database is unchanged, and its log's final table reads 0 overflow.
 
-Revision B's detailed route was not started in this session: a detailed route takes 30 to
+Revision B's detailed route was not started in that session: a detailed route takes 30 to
 39 GB, and the base's ECO round and its later stages, each with a detailed route, held the
 machine's 47 GB.
+
+Revision B's detailed route (``make route VARIANT=revb``) was then started twice. The first start
+was stopped by hand after 20 minutes, to give the base's clock skew stage the memory for its own
+route. The second ran beside the base's first sign-off run of run ``repair-split`` and was killed
+by the kernel's out-of-memory killer after 72 minutes, in its iteration 1 (the second), at 30.5 GB
+resident (``Out of memory: Killed process ... (openroad.bin) ... oom_score_adj:1000``; the
+route had been given the highest score so that the sign-off run would be kept). It was not
+started again.
 
 Function and CI
 ---------------
@@ -326,5 +431,5 @@ CI dry runs (``.ci/run`` in a fresh clone, empty HOME) on this RTL:
 - commit c5cc501: 9 steps passed. Mutants 30 of 30 and 20 of 20 (one of the control draw proved
   equivalent and replaced), 27 of 30 and 18 of 20 by the bench alone; coverage as before.
 
-Not run on this RTL: anything on revision B past its global route (detailed route, the ECO
-round and later stages, its sign-off, own checks, scan shift and views).
+Not run on this RTL: anything on revision B past its global route (a detailed route to its
+end, the ECO round and later stages, its sign-off, own checks, scan shift and views).

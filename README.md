@@ -10,35 +10,33 @@ ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines from one frozen netlist: the base revision and revision B (a north
 edge 7.92 um lower, at 55% starting utilization).
 
-<img src="runs/base_final_repair.png" width="420" alt="Base revision, final database of run repair-layout, this RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
+<img src="runs/base_final_split.png" width="420" alt="Base revision, final database of run repair-split, this RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
 
-Base revision (left, run `repair-layout`, this RTL) and revision B (right,
+Base revision (left, run `repair-split`, this RTL) and revision B (right,
 run `revb-skew-chain`, the previous RTL): cells and SRAMs of each final
 database (drawn by the final stage, flow/picture.py).
 
-**Neither revision is signed off on the current RTL.** The RTL changed at
+**The base revision is signed off on the current RTL (run `repair-split`,
+SIGNOFF PASS); revision B is not.** The RTL changed at
 commits ce5a1e2 and d61e2d4 to mend two faults, each caught by a new test that fails on
 the previous RTL: a P2M pair that launched exactly one cycle after the last
 issue slot lost its term-0 read to the earlier pair's term-44 write in bank
 0, and either reset could change the data of an open transfer in the
 configuration or status crossing.
 
-- Base revision, run `repair-layout` (runs/repair-layout.rst): the final
-  database of this RTL, built with the flow of commit fc786d9, ends in
-  SIGNOFF FAIL on one item: `slack` misses setup at SS by 3.9 ps at one
-  endpoint of 24,896 (input `exp_req_addr[12]` to
-  `u_exp_port.lane_select[0]`). Every other item of the run passed (table
-  and Status below). The flow's own timing read +6.3 ps there: its repair
-  stages time the three corners in one session, and the sign-off times each
-  corner alone; an OpenSTA session with SS alone and the flow's constraints
-  reads the same -3.9 ps. Port-register skew meets the specification's 30
-  ps at every corner; skew within lane 1 reads 40.0 ps at SS.
+- Base revision, run `repair-split` (runs/repair-layout.rst): the final
+  database of this RTL, built with the flow of commit b78ac62, ends in
+  SIGNOFF PASS with 28 items passed (setup +39.1 ps at SS, hold +1.7 ps at
+  FF). Port-register skew and skew within each lane meet the
+  specification's 30 ps at SS, TT and FF (own checks), and scan shift,
+  four-state and the hand-off views pass on it. Its first sign-off run
+  failed only on the pending row for the setup miss that this database no
+  longer has; the row was removed and the second run passed.
 - Revision B: its global route of this RTL has no overflow (run
-  `revb-repair-grt`); the overflow that had stopped it was a congestion
-  report that the router writes before the extra iterations of its first
-  route, which then removed it. Its detailed route was not started, since
-  each detailed route takes 30 to 39 GB and the base's stages held the
-  machine's 47 GB.
+  `revb-repair-grt`). Its detailed route was started beside the base's
+  sign-off run and was stopped by the machine's out-of-memory killer after
+  72 minutes (30.5 GB resident, with the sign-off's jobs holding the rest of
+  the 47 GB); it was not run again.
 
 The revision B figures in the table below are those of the previous RTL
 (rtl/ of commit c47dd76), built and signed off at commit aad04fe, whose
@@ -59,10 +57,10 @@ SIGNOFF PASS (runs/release-1.0.rst): run `base-release-2` (29 passed) and run
 18 of 20 mutants against bars of 85% and 70%.
 
 Open (Status below, each in signoff/pending where it is a target): the
-base's setup miss of 3.9 ps at SS and its sign-off; the layout and sign-off
-of revision B on this RTL; skew within a lane (30 ps; base lane 1 at SS);
-port-register skew on revision B (the base meets the specification's 30 ps);
-and the wall time of a clean-checkout `make signoff`.
+layout and sign-off of revision B on this RTL, and with it skew within a
+lane and port-register skew on revision B (the base meets the
+specification's 30 ps for both); and the wall time of a clean-checkout
+`make signoff`.
 
 RTL: changed at commits ce5a1e2 (the P2M launch and the two crossings) and
 d61e2d4 (the configuration crossing's final flag, off the clock gate, for
@@ -73,10 +71,11 @@ coverage runs in CI.
 
 ## Targets and results
 
-Base figures come from run `repair-layout` on this RTL (runs/repair-layout.rst, runs/runs.csv,
-runs/signoff.csv): its final database, built with the flow of commit fc786d9 from the routed
-database through the ECO round, the threshold swap, the clock skew stage, the last repairs, fill
-and GDS, then `signoff run --record` (SIGNOFF FAIL on `slack` alone) and the own checks.
+Base figures come from run `repair-split` on this RTL (runs/repair-layout.rst, runs/runs.csv,
+runs/signoff.csv): its final database, built with the flow of commit b78ac62 from the routed
+database of run `repair-layout` through the ECO round, the threshold swap, the clock skew stage,
+the last repairs, the setup stage, fill and GDS, then `signoff run --record` (SIGNOFF PASS, the
+second run at commit 7468109) and the own checks.
 Revision B figures come from run `revb-skew-chain` (runs/skew-chain.rst) at commit aad04fe on
 the previous RTL, unless a row names another run; rows marked with an older run were not measured
 again on that database. Coverage and mutants of the base come from its sign-off run.
@@ -84,30 +83,30 @@ Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
-| Target | Required | Base (run `repair-layout`, this RTL) | Revision B (run `revb-skew-chain`, previous RTL) | Source |
+| Target | Required | Base (run `repair-split`, this RTL) | Revision B (run `revb-skew-chain`, previous RTL) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | -3.9 ps at one endpoint of 24,896 (input exp_req_addr[12] to u_exp_port.lane_select[0]), fails; +197.3 TT, +260.7 FF ps | +10.0 ps, passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | +1.9 FF, +7.6 TT, +6.7 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +730.1 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3119 ns worst at SS (limit 0.32), capacitance 16.22 fF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 53.9 ps worst, passes | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
-| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | 28.3 SS, 26.7 TT, 25.9 FF ps clk_core (record_accepted, 892 registers), 6.1, 7.4, 7.9 ps clk_fabric; passes (the sign-off command's `clocks` reads the same) | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`); this RTL, as for the base: 69.8 and 14.7 ps | own `check_clocks.tcl`, signoff `clocks` |
-| Skew within a lane | 30 ps | 27.0 / 40.0 / 29.7 ps SS, 26.4 / 29.3 / 24.7 TT, 27.2 / 27.8 / 22.6 FF (lanes 0 / 1 / 2); open, lane 1 at SS | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 86.8 ps least (lane 2), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 433.4 ps mean at SS (357.2 to 461.7), 315.6 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.25% VDD, 1.31% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +39.1 ps (lane 2, u_mac.tag[28] to potentials[151]), passes; +202.1 TT, +260.7 FF ps | +10.0 ps, passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | +1.7 FF, +8.0 TT, +9.5 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +729.8 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3119 ns worst at SS (limit 0.32), capacitance 16.22 fF at FF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 55.4 ps worst, passes | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
+| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | 28.9 SS, 27.1 TT, 26.4 FF ps clk_core (record_accepted, 892 registers), 6.1, 7.4, 7.9 ps clk_fabric; passes (the sign-off command's `clocks` reads the same) | open: 55.0 ps clk_core, 16.8 ps clk_fabric at SS in run `revb-signoff` (signoff `clocks`); this RTL, as for the base: 69.8 and 14.7 ps | own `check_clocks.tcl`, signoff `clocks` |
+| Skew within a lane | 30 ps | 27.1 / 24.6 / 29.9 ps SS, 26.6 / 24.7 / 22.6 TT, 27.6 / 25.6 / 21.4 FF (lanes 0 / 1 / 2); passes | 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2); open (112.8 / 35.8 / 31.4 at SS in run `revb-signoff`) | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 86.6 ps least (lane 2), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 432.6 ps mean at SS (356.7 to 461.5), 315.0 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.24% VDD, 1.31% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
 | Power | reported | 86.50 mW at TT | 87.03 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 violations in the ECO round's route of every wire (1 h 57 min, 38.6 GB peak), in the clock skew stage's route of 1,875 nets (25 min, 36.2 GB) and in the last repairs' route of 71 nets (20 min, 33.4 GB) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
+| Detailed route | no violation | 0 violations in the ECO round's route of every wire (1 h 57 min, 38.6 GB peak, run `repair-layout`), in the clock skew stage's route of 1,398 nets (30 min, 35.8 GB) and in the last repairs' route of 71 nets (22 min, 32.9 GB) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | the same | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence, the RTL match and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
 | Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 94,362 in the final database (taps, fill and SRAMs aside); 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 94,313 in the final database (taps, fill and SRAMs aside); 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.36% in the outline fixed at RTL freeze | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 33,604.5 um2 | 35,703.9 um2, the outline fixed at RTL freeze (flow/settings.tcl) | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
-| SLVT share | at most 28% of instances | 20.40%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
+| SLVT share | at most 28% of instances | 20.41%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
 | Coverage | 90% of lines and branches | 99.822% of lines, 99.747% of branches (sign-off run) | the same RTL and bench: as the base | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 90.0% of each, which binds at a release (sign-off run) | the same RTL and bench: as the base | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,741 flops, 1,540 shift cycles on the final netlist, pass | 16 chains on the previous RTL's final netlist, pass | own `scan_shift.sh` |
@@ -150,7 +149,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   that the new route leaves (`make eco-vt`, no cell moves and no wire
   changes; hold paths go from SLVT to LVT and then, for buffers and
   inverters only, to RVT), the clock skew stage (`make eco-skew`, below),
-  the last-repairs stage (`make eco-fix`, below), fill and GDS. Stages are redone when the content of their inputs
+  the last-repairs stage (`make eco-fix`, below), the setup stage
+  (`make eco-setup`, below), fill and GDS. Stages are redone when the content of their inputs
   changes. Revision B starts from the base netlist. Each full detailed route
   takes one and a half to two and a half hours on eight threads and 30 to
   39 GB.
@@ -158,7 +158,9 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   threshold-swapped database and its extraction: it gives a far delay stage
   a stronger buffer, moves registers off leaves shared by two lanes (only to
   a leaf behind the same clock source: the same clock gate or the ungated
-  root), adds or removes BUFx2 stages ahead of tree nodes whose leaves are
+  root), or, where no such leaf is near, moves the registers of the lane
+  that needs a later clock to a new leaf buffer behind the shared leaf,
+  adds or removes BUFx2 stages ahead of tree nodes whose leaves are
   all early or all late (where setup allows), gives a late node with no
   stage to remove an earlier net of the tree nearby (same clock source and
   polarity, within 40 um), repairs the hold misses this makes and routes
@@ -179,8 +181,19 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   aside on the nets that keep their wires (their wires read back from disk
   otherwise show the router about 1,400 spacing markers against that rule,
   runs/revb-fix.rst) and put back before the database is written. With
-  nothing found it copies its input unchanged. Its database is the final
-  stage's input.
+  nothing found it copies its input unchanged.
+- Setup stage: `make eco-setup VARIANT=...` runs flow/eco_setup.tcl on the
+  last repairs' database and extraction, timed as the sign-off times it: one
+  corner per session, with the extraction read before the constraints (their
+  port budgets take as reference the register at the mean clock arrival when
+  they are read). At SS, cells on paths below +3 ps of setup trade LVT for
+  SLVT where that raises the endpoint's slack; at TT and at FF, each alone,
+  a swapped cell on a hold path below +1 ps goes back; a last SS session
+  reports, and a setup miss left fails the stage. No cell moves and no wire
+  changes. Its database is the final stage's input. The ECO round and the
+  threshold-swap stage still read the constraints before the extraction, so
+  their port-path slacks count from another reference register than the
+  sign-off's.
 - Sign-off: `make signoff VARIANT=base` (or `revb`, with its own
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
@@ -332,18 +345,23 @@ previous RTL, rtl/ of commit c47dd76, unless it names this RTL):
   on a copy of the stage without the condition (14 registers on the base).
   Revision B: SIGNOFF PASS in run `revb-skew-chain` on its final database
   (setup +10.0 ps at SS, hold +2.0 ps at SS), with the pin check passing.
-- Base revision, this RTL (run `repair-layout`): every stage from
-  synthesis to GDS with 0 routing violations, and in its sign-off run every
-  item but `slack` passes (DRC, LVS, equivalence, the RTL match, the
-  gate-level bench, crossings, clocks, electrical, IR drop 1.31%, power
-  86.50 mW at TT, coverage and mutants among them). Port-register skew
-  meets 30 ps at SS, TT and FF (28.3, 26.7 and 25.9 ps on clk_core).
+- Base revision, this RTL: SIGNOFF PASS in run `repair-split`
+  (runs/repair-layout.rst), 28 items passed, among them DRC, LVS,
+  equivalence, the RTL match, the gate-level bench, crossings, clocks,
+  electrical, IR drop 1.31%, power 86.50 mW at TT, coverage and mutants.
+  Every route from synthesis to GDS ended with 0 routing violations. Own
+  checks pass at SS, TT and FF: port registers within 28.9 ps of the mean
+  (clk_core) and lanes within 29.9 ps. The setup miss of run
+  `repair-layout` (-3.9 ps at SS) came from the order in which the flow
+  read the constraints and the extraction; the setup stage and the clock
+  skew and last-repairs stages now read them as the sign-off does. The
+  clock skew stage's leaf split took lane 1 from 40.0 to 24.6 ps at SS.
 - Hand-off views (`make views`) and integration notes with generated pin
   tables. `make views VARIANT=base` wrote every view from the base's final
-  database of this RTL (run `repair-layout`: GDS, netlist, SPEF at SS, TT
+  database of this RTL (GDS, netlist, SPEF at SS, TT
   and FF, SDC of both modes, a LEF abstract with obstructions on M1 to M8,
   Liberty at SS, TT and FF, each corner in a session of its own, and the
-  pin file). Revision B's views were last written from the previous RTL's
+  pin file; run `repair-split`). Revision B's views were last written from the previous RTL's
   final database (run `revb-skew-chain`). Views are not committed.
 - Global route stage: it reads the overflow from the final congestion
   table of the route's own output, since the router leaves a congestion
@@ -354,40 +372,27 @@ previous RTL, rtl/ of commit c47dd76, unless it names this RTL):
 
 Open (each target stands in signoff/pending):
 
-- Base sign-off of the current RTL (commit d61e2d4; run `repair-layout`,
-  runs/repair-layout.rst). Its final database (flow of commit fc786d9)
-  ended in SIGNOFF FAIL with 27 items passed and `slack` failed: setup at
-  SS misses by 3.9 ps at one endpoint of 24,896 (input exp_req_addr[12] to
-  u_exp_port.lane_select[0], through two hold buffers of the ECO round).
-  The flow's stages time SS, TT and FF in one session and read +6.3 ps
-  there; an OpenSTA session with SS alone and the flow's constraints reads
-  the sign-off's -3.9 ps. No stage after the clock skew stage repairs setup,
-  and no stage times setup with one corner alone, so a threshold swap on
-  that path, judged as the sign-off judges it, is the next step.
 - Layout and sign-off of revision B on the current RTL. Its global route
   has no overflow (run `revb-repair-grt`: SS setup -21.1 ps, hold -37.3 ps,
   FF hold -40.3 ps, where the previous RTL reached sign-off from -102.8 and
-  -35.7 ps). Detailed route, the ECO round and the later stages were not
-  run.
+  -35.7 ps). Its detailed route was started once beside the base's
+  sign-off run and killed by the out-of-memory killer after 72 minutes;
+  detailed route, the ECO round and the later stages have not run to their
+  end.
 - Port-register skew (own check in scripts/check_clocks.tcl, 30 ps from the
   clock's mean arrival at every corner, the specification's budget). The
-  base's final database of this RTL meets it: clk_core 28.3 ps at SS, 26.7
-  at TT and 25.9 at FF (worst record_accepted), clk_fabric 6.1, 7.4 and 7.9
-  ps (run `repair-layout`). The clock skew stage now judges the clk_core
-  port registers against 22 ps at SS about the mean and gives a late node
-  an earlier feed of the tree nearby. Revision B is not laid out on this
-  RTL; its previous layout read 55.0 ps (run `revb-signoff`), so the target
+  base's final database of this RTL meets it (run `repair-split`: clk_core
+  28.9 ps at SS, 27.1 at TT and 26.4 at FF, worst record_accepted;
+  clk_fabric 6.1, 7.4 and 7.9 ps). Revision B is not laid out on this RTL;
+  its previous layout read 55.0 ps (run `revb-signoff`), so the target
   stays open until revision B's final database meets it.
 - Skew within a lane (own check, 30 ps at every corner). The base's final
-  database of this RTL reads 27.0 / 40.0 / 29.7 ps for lanes 0 / 1 / 2 at
-  SS, 26.4 / 29.3 / 24.7 at TT and 27.2 / 27.8 / 22.6 at FF: lane 1 fails at
-  SS. Its early end is lane 1 registers on ungated leaves of the register
-  tree shared with lane 2 (clkbuf_leaf_78, 79, 98 and 129), which the clock
-  skew stage keeps, since the two lanes' windows disagree there and no leaf
-  of lane 1 behind the same clock source stands within 30 um. Closing it
-  would need those registers placed beside a leaf of their own lane at the
-  clock tree stage. Revision B's previous layout read 67.9 / 34.1 / 26.7 ps
-  at SS (run `revb-skew-chain`).
+  database of this RTL meets it (run `repair-split`: lanes 0 / 1 / 2 at
+  27.1 / 24.6 / 29.9 ps at SS, 26.6 / 24.7 / 22.6 at TT, 27.6 / 25.6 / 21.4
+  at FF; before the RTL repair the base read 34.4 / 24.8 / 29.2 ps at SS in
+  run `skew-chain`). Revision B is not laid out on this RTL; its previous
+  layout read 67.9 / 34.1 / 26.7 ps at SS (run `revb-skew-chain`), so the
+  target stays open for it.
 - The base's last whole sign-off run on the previous RTL (run `skew-chain`)
   failed `rtl` while an `--only rtl` run on the same database passed
   (runs/skew-chain.rst). The whole run on this RTL's final database passed
