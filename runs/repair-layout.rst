@@ -347,7 +347,14 @@ item of ``slack`` but the pending row of the setup miss, which the database no l
 With the row removed (commit 7468109), ``signoff run signoff/fmm_engine.toml -j 10 --record --out
 build/signoff/base2`` on the same database::
 
-SIGNOFF2_RESULT
+  PASS  slack        42 of 42 items passed, 1357 s
+  PASS  clocks       16 of 16 items passed, 3113 s
+  PASS  drc          3 of 3 items passed, 3753 s
+  PASS  gatesim      22 of 22 items passed, 4139 s
+  PASS  rtl          7 of 7 items passed, 4396 s
+  SIGNOFF PASS fmm_engine-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 73 minutes beside a CI dry run.
 
 Worst slacks (ps): setup +39.1 SS (lane 2, ``u_mac.tag[28]`` to ``potentials[151]``), +202.1 TT,
 +260.7 FF; hold +9.5 SS, +8.0 TT, +1.7 FF (``exp_req_addr[8]`` to ``exp_slot[2]``); shift setup
