@@ -419,7 +419,56 @@ route. The second ran beside the base's first sign-off run of run ``repair-split
 by the kernel's out-of-memory killer after 72 minutes, in its iteration 1 (the second), at 30.5 GB
 resident (``Out of memory: Killed process ... (openroad.bin) ... oom_score_adj:1000``; the
 route had been given the highest score so that the sign-off run would be kept). It was not
-started again.
+started again in that session.
+
+Revision B, run ``revb-repair-route``
+-------------------------------------
+
+``make route VARIANT=revb`` on the global-route database of run ``revb-repair-grt``, alone on
+the machine, then ``make final VARIANT=revb`` from its routed database (flow of commit b78ac62):
+
+========================  ===================================================================
+Stage                     Result
+========================  ===================================================================
+detailed route            0 violations after 8 iterations, 2 h 35 min on 8 threads (2 h 29 min
+                          in the router), 30.2 GB peak
+ECO round, before         SS setup -27.1 ps, hold -19.1 SS / -26.3 TT / -35.5 FF ps
+                          (extracted, before the ECO's edits)
+ECO round, clock skew     lane 0 at SS 385.1 to 559.4 ps (174.3 ps) before and 386.8 to
+                          562.7 ps (176.0) after its passes; lanes 1 and 2 from 94.3 and
+                          110.6 ps to 33.9 and 31.3 ps (edited nets estimated)
+ECO round, repair         1,323 hold buffers across leaves; as repaired SS setup +13.7 ps, hold
+                          +10.0 SS / +18.5 TT / +10.1 FF ps
+ECO round, route          4,200 cells changed, every wire (88,177 nets) routed again, 0
+                          violations after 8 iterations
+ECO round, after          SS setup -22.5 ps, hold -104.5 SS / -97.6 TT / -95.2 FF ps
+threshold swaps           7 setup swaps and 274 hold swaps; SS setup +7.1 ps, hold -59.8 SS /
+                          -72.3 TT / -80.7 FF ps (the stage leaves hold to the last repairs)
+clock skew stage          started after the threshold swaps and stopped by hand, unfinished,
+                          at the session's landing time
+========================  ===================================================================
+
+The hold misses after the ECO round's route come from lane 0's clock. The stage compares each
+register's routed clock arrival with its arrival as repaired (build/revb/reports/eco.txt)::
+
+  clock arrival routed minus as repaired, early (FF): 11761 registers, mean 0.8 ps, from -18.2 to 118.9 ps
+    later by 118.9 ps early, 158.3 ps late: gen_lane[0].u_lane.r2_factor_a[8]$_DFF_P_/CLK
+    later by 116.2 ps early, 192.8 ps late: gen_lane[0].u_lane.u_factor.r2_b_q[5]$_DFF_P_/CLK
+
+The registers of lane 0's factor unit are clocked up to 119 ps later once routed than the
+repair assumed, so the hold buffers sized for the estimate fall short by about 100 ps, and the
+same leaves set lane 0's spread. Already before the ECO round lane 0's setup unit had a leaf
+at 551.8 ps and a leaf net with 287.8 ps of clock-pin slew (``gen_particle[0].re_clk``), next
+to the front-end channel that the first global route had crowded. A probe of the ECO round's
+database (an OpenROAD query of the drivers from two of the late registers back to their clock
+gates, not part of the flow) found the trees of lane 0's gated clocks folding back on one
+column: the gates stand at x 46.8 um, the first buffer of each gate's tree and the skew stage's
+BUFx2 chains at x 25.5 to 26.8 um, on the east edge of the front-end channel, and the factor
+unit's slew-split leaf at x 64.8 um is fed over a 38 um wire from x 26.0 um. Whether the routed
+clock is late because those wires detour through that crowded column, or because the ECO
+round's estimate of its edited clock nets is short, has not been measured. The clock skew
+stage, the last repairs and the setup stage have not run on this database, and revision B is
+not signed off on this RTL.
 
 Function and CI
 ---------------
@@ -438,5 +487,5 @@ CI dry runs (``.ci/run`` in a fresh clone, empty HOME) on this RTL:
 - commit c5cc501: 9 steps passed. Mutants 30 of 30 and 20 of 20 (one of the control draw proved
   equivalent and replaced), 27 of 30 and 18 of 20 by the bench alone; coverage as before.
 
-Not run on this RTL: anything on revision B past its global route (a detailed route to its
-end, the ECO round and later stages, its sign-off, own checks, scan shift and views).
+Not run on this RTL: revision B's clock skew stage, last repairs, setup stage and final stage,
+its sign-off, own checks, scan shift and views.

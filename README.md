@@ -32,11 +32,15 @@ configuration or status crossing.
   four-state and the hand-off views pass on it. Its first sign-off run
   failed only on the pending row for the setup miss that this database no
   longer has; the row was removed and the second run passed.
-- Revision B: its global route of this RTL has no overflow (run
-  `revb-repair-grt`). Its detailed route was started beside the base's
-  sign-off run and was stopped by the machine's out-of-memory killer after
-  72 minutes (30.5 GB resident, with the sign-off's jobs holding the rest of
-  the 47 GB); it was not run again.
+- Revision B, run `revb-repair-route` (runs/repair-layout.rst): on this
+  RTL its detailed route ends with 0 violations (2 h 35 min, 30.2 GB peak)
+  and its ECO round's route of every wire with 0 violations, but that round
+  leaves hold misses of about 100 ps (-104.5 ps at SS, -95.2 ps at FF):
+  lane 0's factor-unit registers are clocked up to 119 ps later once routed
+  than the repair assumed. After the threshold swaps, setup is +7.1 ps at
+  SS and hold -59.8 / -72.3 / -80.7 ps at SS / TT / FF. The clock skew
+  stage, the last repairs, the setup and final stages and the sign-off have
+  not run on it.
 
 The revision B figures in the table below are those of the previous RTL
 (rtl/ of commit c47dd76), built and signed off at commit aad04fe, whose
@@ -373,12 +377,17 @@ previous RTL, rtl/ of commit c47dd76, unless it names this RTL):
 Open (each target stands in signoff/pending):
 
 - Layout and sign-off of revision B on the current RTL. Its global route
-  has no overflow (run `revb-repair-grt`: SS setup -21.1 ps, hold -37.3 ps,
-  FF hold -40.3 ps, where the previous RTL reached sign-off from -102.8 and
-  -35.7 ps). Its detailed route was started once beside the base's
-  sign-off run and killed by the out-of-memory killer after 72 minutes;
-  detailed route, the ECO round and the later stages have not run to their
-  end.
+  has no overflow (run `revb-repair-grt`), and its detailed route and ECO
+  round end with 0 routing violations (run `revb-repair-route`). After the
+  ECO round and the threshold swaps, hold misses by 59.8 ps at SS, 72.3 at
+  TT and 80.7 at FF in lane 0's factor unit, whose registers' routed clock
+  arrives up to 119 ps later than the repair's estimate; lane 0 spreads
+  176 ps at SS (estimate, ECO round). Lane 0's gated-clock trees fold back
+  through one column at the front-end channel's east edge (x 25.5 to
+  26.8 um), 20 to 40 um from their gates and leaves; whether their routed
+  wires detour there or the ECO round's clock estimate is short has not been
+  measured. The clock skew stage, last repairs, setup and final stages,
+  sign-off, own checks, scan shift and views have not run on it.
 - Port-register skew (own check in scripts/check_clocks.tcl, 30 ps from the
   clock's mean arrival at every corner, the specification's budget). The
   base's final database of this RTL meets it (run `repair-split`: clk_core
