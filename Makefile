@@ -120,7 +120,7 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.py
 ROUTE_INPUTS := flow/settings.tcl flow/settings_route.tcl flow/corners.tcl flow/check_supplies.tcl constraints/func.sdc
 
 $(BUILD)/stamps/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/groups.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(ROUTE_INPUTS),$(VARIANT))
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/groups.tcl flow/clock_balance.tcl flow/clock_recentre.tcl flow/scan_reorder.tcl $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log | (grep -E '^cts|Error' || true)

@@ -56,6 +56,7 @@ proc early_arrival {pin_name} {
 set dbu [$block getDbUnitsPerMicron]
 source flow/groups.tcl
 source flow/clock_balance.tcl
+source flow/clock_recentre.tcl
 detailed_placement
 
 # SRAM CLOCK TAPS
