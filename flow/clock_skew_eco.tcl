@@ -411,6 +411,53 @@ foreach move $moves {
   incr skew_rehomed [llength $sinks]
   puts $skew_report [format "  %s: %d registers moved to %s, %.1f um away" $driver [llength $sinks] [$best getName] $distance]
 }
+# REGISTERS ON TREE NODES
+# The tree builder can hang a register on a net that also drives tree buffers, a level above the
+# leaves. On revision B's routed database of run revb-recentre one register of lane 0
+# (u_bank_ctrl.read_bank_2[1]) sat on clknet_4_2__leaf_clk_core_regs beside seven leaf buffers,
+# about 80 ps ahead of its lane's other registers, and set the lane's spread: no stage can go
+# ahead of that net without delaying the leaves below it. Each such register is given a leaf of
+# its own, a BUFx2 on that net beside it that drives it alone, so that the second pass below
+# gives that leaf the stages it needs like any other early leaf. The clock source stays.
+set skew_own_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set registers {}
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      set tree 1
+    }
+  }
+  if {!$tree} {
+    continue
+  }
+  foreach register $registers {
+    set name clock_own_leaf_$skew_own_leaves
+    set buffer [odb::dbInst_create $block $skew_stage_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $register disconnect
+    $register connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [[$register getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr skew_own_leaves
+    puts $skew_report "  [[$register getInst] getName] on tree net [$net getName]: own leaf $name"
+  }
+}
+puts $skew_report "registers on tree nets given a leaf of their own: $skew_own_leaves"
+
 puts $skew_report "clock nets given an estimated wire: [estimate_clock_edits]"
 report_worst_slack -max > /dev/null
 puts $skew_report [skew_line [format "after %d stages and %d registers moved (edited nets estimated)" $added $skew_rehomed]]
