@@ -444,8 +444,13 @@ ECO round, route          4,200 cells changed, every wire (88,177 nets) routed a
 ECO round, after          SS setup -22.5 ps, hold -104.5 SS / -97.6 TT / -95.2 FF ps
 threshold swaps           7 setup swaps and 274 hold swaps; SS setup +7.1 ps, hold -59.8 SS /
                           -72.3 TT / -80.7 FF ps (the stage leaves hold to the last repairs)
-clock skew stage          started after the threshold swaps and stopped by hand, unfinished,
-                          at the session's landing time
+clock skew stage          a second run, from the threshold swaps' database: 19 far stages
+                          resized, 20 registers moved to leaves of their own lane, node edits,
+                          hold repair and a route of the touched nets with 0 violations; after
+                          it SS setup -17.2 ps, hold +3.5 SS / -11.3 TT / -21.2 FF ps, and the
+                          stage stops on its own setup check without writing its database
+                          (build/revb/reports/eco_skew_1.txt); lane 0 at SS 388.7 to 669.6 ps
+                          (280.9 ps), lanes 1 and 2 38.0 and 29.0 ps (extracted)
 ========================  ===================================================================
 
 The hold misses after the ECO round's route come from lane 0's clock. The stage compares each
@@ -457,18 +462,112 @@ register's routed clock arrival with its arrival as repaired (build/revb/reports
 
 The registers of lane 0's factor unit are clocked up to 119 ps later once routed than the
 repair assumed, so the hold buffers sized for the estimate fall short by about 100 ps, and the
-same leaves set lane 0's spread. Already before the ECO round lane 0's setup unit had a leaf
-at 551.8 ps and a leaf net with 287.8 ps of clock-pin slew (``gen_particle[0].re_clk``), next
-to the front-end channel that the first global route had crowded. A probe of the ECO round's
-database (an OpenROAD query of the drivers from two of the late registers back to their clock
-gates, not part of the flow) found the trees of lane 0's gated clocks folding back on one
-column: the gates stand at x 46.8 um, the first buffer of each gate's tree and the skew stage's
-BUFx2 chains at x 25.5 to 26.8 um, on the east edge of the front-end channel, and the factor
-unit's slew-split leaf at x 64.8 um is fed over a 38 um wire from x 26.0 um. Whether the routed
-clock is late because those wires detour through that crowded column, or because the ECO
-round's estimate of its edited clock nets is short, has not been measured. The clock skew
-stage, the last repairs and the setup stage have not run on this database, and revision B is
-not signed off on this RTL.
+same leaves set lane 0's spread. On the extracted wires that the clock skew stage reads, lane 0
+spans 387.2 to 752.0 ps at SS; its latest leaf, the factor unit's slew-split leaf
+``clock_slew_eco_12``, arrives at 751.5 ps, about 250 ps after lanes 1 and 2.
+
+The cause is the placement of lane 0's clock tree. Probes of the databases (OpenROAD queries,
+not part of the flow) read:
+
+- Before legalization, the tree builder put the two leaf buffers of each of lane 0's setup and
+  factor clock gates on the west edge of the second particle buffer (x 28.9 um), with their
+  registers on the east side of that macro (x 46 to 64 um), and the leaves of lane 0's record
+  registers and of the front-end outputs on the east edge of lane 0's bank 0 (x 62.4 um), with
+  their registers in the front-end channel to the west. Each of these buffers stood on a macro
+  edge, and on the edge away from its registers.
+- Legalization stacked 45 such buffers, whose loads reach past x 45.6 um, in the 10 um
+  front-end channel (x 18.9 to 28.9 um). The first global route counted 219 to 222 wires
+  against 26 tracks in the tiles at x 26.8 to 27.4 um, y 67.8 to 71.8 um, almost all of them
+  clock nets of lane 0's setup unit (build/revb/reports/grt_congestion_first.rpt).
+- Routed, those clock wires detour: ``clknet_leaf_12_clk_core`` (three pins, 21.8 um half
+  perimeter) takes 60 um of wire in the detailed route and 129 um after the ECO round's route
+  of every wire; ``delaynet_40_clk_core`` 85 um and then 174 um for 62.5 um; and the BUFx2 stage
+  ``clock_slew_eco_12_stage_3`` drives 164 um of M4 to M6 to its one load 41 um away. The ECO
+  round's estimate of its edited clock nets assumes a wire near the half perimeter.
+
+Clock tree buffers are now moved to their loads after the tree is built
+(flow/clock_recentre.tcl), and revision B is laid out again from the clock tree (run
+``revb-recentre`` below). This layout is not signed off, and its last repairs, setup and
+final stages have not run.
+
+Clock tree re-centring, runs ``revb-recentre-grt``, ``base-recentre-grt`` and ``revb-recentre``
+-----------------------------------------------------------------------------------------------
+
+Flow of commit 9e085ea: after the tree is built and the wide leaves are split, each tree buffer
+that lies more than 8 um from the median of its loads' pins, or on a macro, moves to that median
+(flow/clock_recentre.tcl, leaves first), and a median on a macro goes to the macro side with the
+least wire to the loads. The builder's delay buffers stay. Both revisions' clock trees were
+built again from the placed databases of runs ``revb-repair-grt`` and ``repair-layout``
+(4 threads). Revision B's clock tree and global route ran from a scratch folder with the
+committed scripts and were copied into the build folder with the stamps that make writes for
+them; the base's ran under make.
+
+========================  =======================================  =======================================
+Stage                     Revision B (run ``revb-recentre-grt``)   Base (run ``base-recentre-grt``)
+========================  =======================================  =======================================
+re-centring               336 of 1,518 tree buffers moved,         293 of 1,507 moved, farthest 69.0 um
+                          farthest 62.9 um
+clock tree, timing        SS setup +12.0 ps, hold +10.0 SS /       SS setup +7.9 ps, hold +7.0 SS /
+(placement estimate)      +2.5 FF ps (before: +12.5, +5.4 / +3.6)  +3.2 FF ps (before: +10.5, +7.1 / +2.4)
+first global route        no overflow in any pass, no congestion   no overflow
+                          report (before: 7 tiles at 219 to 222
+                          wires of 26 in the front-end channel)
+global route, repaired    SS setup -13.1 ps, hold -2.4 SS /        SS setup +4.8 ps, hold -0.2 SS /
+                          -5.8 FF ps (before: -21.1, -37.3 /       -0.1 FF ps (before: +2.6, +2.4 /
+                          -40.3)                                   -3.7)
+========================  =======================================  =======================================
+
+On revision B the moved buffers include the 61 that stood on the second particle buffer's
+west edge (x 28.9 um), 53 of them now at x 47 to 64 um beside their registers; lane 0's record
+and front-end output leaves, from the east edge of lane 0's bank 0 (x 62.8 um) to x 22 to 28 um
+in the front-end channel; and lane 2's factor pipeline leaves, from the east edge of its bank 0 (x 202
+to 204 um) to x 160 to 166 um (build/revb/reports/cts_recentre.txt). Skew within
+each lane at SS on the placement estimate (own check on the clock tree database, not a
+sign-off figure) reads 112.6 / 81.8 / 85.6 ps against 86.4 / 88.7 / 76.1 ps before; that
+estimate leaves out the detours that set lane 0's routed clock before, and the ECO round and
+the clock skew stage balance the lanes on extracted wires.
+
+Run ``revb-recentre``: ``make route VARIANT=revb`` on that global route (8 threads, beside
+other work on the machine): 0 violations after 7 iterations (22,832, 2,789, 2,021, 76, 2, 2,
+0), 2 h 42 min for the stage, 2 h 36 min in the router, 30.9 GB peak. The own clock check
+(scripts/check_clocks.tcl, DB set to the routed database, extracted with rcx_patterns.rules, a
+session per corner) reads, before any ECO stage, against the first layout's routed database of
+run ``revb-repair-route`` read the same way at SS:
+
+=============================  ======================  ======================  ======================
+Figure                         SS                      TT                      FF
+=============================  ======================  ======================  ======================
+lanes 0 / 1 / 2                114.6 / 109.3 / 75.1    96.2 / 88.4 / 52.5      85.4 / 76.5 / 39.9
+                               (before: 160.3 / 88.2
+                               / 104.0)
+clk_core skew, all registers   127.3 (before: 174.4)   100.9                   85.9
+clk_core insertion, max        471.8 (before: 522.5)   351.4                   283.2
+port registers, clk_core       80.8 (before: 65.5)     66.8                    58.8
+SRAM lead, least               133.0                   99.0                    78.9 (50 required)
+=============================  ======================  ======================  ======================
+
+Lane 0's routed spread is now close to its placement estimate (112.6 ps on the clock tree
+database), where the first layout's read 160.3 ps routed against 86.4 ps estimated. The
+routed clock wire falls from 41,344 to 38,998 um (scripts/clock_wire_ratio.py). Lane 0's setup
+leaves still clock registers on both sides of the second particle buffer, so their wires cross
+it: the highest ratio of routed length to half perimeter is 4.28 (``gen_particle[1].rsq_clk``,
+31.5 um), against 4.78 before (``clknet_leaf_14_clk_core``). Lane 1 spreads 21 ps more than in
+the first layout; its latest leaves are named below.
+
+``make eco VARIANT=revb`` was started on this database and stopped by hand after 22 minutes,
+once its clock skew repair had reported (build/revb/reports/eco_clock_skew.txt; late rising
+arrival at SS, the repair's own measure, edited nets estimated): lanes 0 / 1 / 2 from 119.4 /
+116.8 / 80.2 ps to 103.6 / 70.1 / 36.4 ps. Lane 0's earliest register,
+``gen_lane[0].u_lane.u_bank_ctrl.read_bank_2[1]`` at 387.5 ps, hangs on
+``clknet_4_2__leaf_clk_core_regs`` beside seven leaf buffers, a level above the leaves, where no
+stage can go without delaying them; the first layout has the same register on the same net, and
+the base's routed database has no register on such a net. The repair now gives such a register
+a BUFx2 leaf of its own on that net (commit e0ceceb). The ECO round of that commit, run on this
+database in a scratch folder and stopped by hand in its route of every wire, moved that one register and
+took lane 0 to 47.5 ps (lanes 1 and 2 unchanged at 70.1 and 36.4 ps). Lane 1's latest leaves
+are its bank controller's response clock leaves (497.9 to 502.5 ps); why lane 1 spreads more
+than in the first layout has not been analysed. The ECO round has not run
+to its end on this database, and the stages after it have not run.
 
 Function and CI
 ---------------
@@ -487,5 +586,5 @@ CI dry runs (``.ci/run`` in a fresh clone, empty HOME) on this RTL:
 - commit c5cc501: 9 steps passed. Mutants 30 of 30 and 20 of 20 (one of the control draw proved
   equivalent and replaced), 27 of 30 and 18 of 20 by the bench alone; coverage as before.
 
-Not run on this RTL: revision B's clock skew stage, last repairs, setup stage and final stage,
-its sign-off, own checks, scan shift and views.
+Not run on this RTL: revision B's last repairs, setup stage and final stage, its sign-off, own
+checks, scan shift and views; the base's layout with the current flow beyond its global route.

@@ -50,3 +50,7 @@ repair-layout-final,base,3,final,82611,94362,50.36,-3.9,-3.9,1.9,0,0,12368,20.40
 repair-split,base,3,final,82611,94313,50.36,39.1,0.0,1.7,0,0,12363,20.41,repair-layout.rst
 revb-repair-route,revb,3,route,82625,88020,55.39,,,,0,0 (router),,,repair-layout.rst
 revb-repair-route-eco,revb,3,eco-vt,82625,,55.39,7.1,,-80.7,0,0 (router),,,repair-layout.rst
+revb-repair-route-skew,revb,3,eco-skew (stopped on its own setup check),82625,,55.39,-17.2,,-21.2,0,0 (router),,,repair-layout.rst
+revb-recentre-grt,revb,3,grt,82625,88020,55.39,-13.1,,-5.8,0,not run,,,repair-layout.rst
+base-recentre-grt,base,3,grt,82625,88216,50.36,4.8,,-0.2,0,not run,,,repair-layout.rst
+revb-recentre,revb,3,route,82625,88020,55.39,,,,0,0 (router),,,repair-layout.rst

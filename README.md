@@ -17,7 +17,7 @@ run `revb-skew-chain`, the previous RTL): cells and SRAMs of each final
 database (drawn by the final stage, flow/picture.py).
 
 **The base revision is signed off on the current RTL (run `repair-split`,
-SIGNOFF PASS); revision B is not.** The RTL changed at
+SIGNOFF PASS, flow of commit b78ac62); revision B is not.** The RTL changed at
 commits ce5a1e2 and d61e2d4 to mend two faults, each caught by a new test that fails on
 the previous RTL: a P2M pair that launched exactly one cycle after the last
 issue slot lost its term-0 read to the earlier pair's term-44 write in bank
@@ -31,16 +31,37 @@ configuration or status crossing.
   specification's 30 ps at SS, TT and FF (own checks), and scan shift,
   four-state and the hand-off views pass on it. Its first sign-off run
   failed only on the pending row for the setup miss that this database no
-  longer has; the row was removed and the second run passed.
+  longer has; the row was removed and the second run passed. The flow has
+  changed since at one point: once the clock tree is built, its buffers
+  move to their loads (commit 9e085ea). The base is laid out with that
+  change through global route only (run `base-recentre-grt`: no overflow,
+  SS setup +4.8 ps, hold -0.2 ps at SS), so `make final VARIANT=base` at
+  this commit builds the base again from its clock tree, and that layout
+  is not signed off.
 - Revision B, run `revb-repair-route` (runs/repair-layout.rst): on this
-  RTL its detailed route ends with 0 violations (2 h 35 min, 30.2 GB peak)
-  and its ECO round's route of every wire with 0 violations, but that round
-  leaves hold misses of about 100 ps (-104.5 ps at SS, -95.2 ps at FF):
-  lane 0's factor-unit registers are clocked up to 119 ps later once routed
-  than the repair assumed. After the threshold swaps, setup is +7.1 ps at
-  SS and hold -59.8 / -72.3 / -80.7 ps at SS / TT / FF. The clock skew
-  stage, the last repairs, the setup and final stages and the sign-off have
-  not run on it.
+  RTL its detailed route and its ECO round's route of every wire ended
+  with 0 violations, but lane 0's routed clock ran late. The tree builder
+  had left lane 0's tree buffers on macro edges away from their registers,
+  legalization stacked 45 of them in the front-end channel, where the
+  first global route counted up to 222 wires on 26 tracks, and the routed
+  clock wires there took up to four times their half perimeter. The clock
+  skew stage then stopped on its own setup check (SS setup -17.2 ps, hold
+  -21.2 ps at FF; lane 0 spread 280.9 ps at SS). The flow now moves each
+  tree buffer to its loads (flow/clock_recentre.tcl), and revision B is
+  laid out again from its clock tree (run `revb-recentre`): its first
+  global route has no overflow, its repaired global route reads SS setup
+  -13.1 ps and hold -5.8 ps at FF (before: -21.1 and -40.3 ps), and its
+  detailed route ends with 0 violations (2 h 42 min, 30.9 GB peak). On its
+  extracted wires, before any ECO stage, the lanes spread 114.6 / 109.3 /
+  75.1 ps at SS (lanes 0 / 1 / 2; the first layout's routed database read
+  160.3 / 88.2 / 104.0 ps), and lane 0 now reads about what its placement
+  estimate gave (112.6 ps) where the first layout's read 74 ps more. Its
+  ECO round was stopped after its clock skew repair, which left lane 0 at
+  103.6 ps, set by one register hung on a tree net above the leaves; the
+  repair now gives such a register a leaf of its own (commit e0ceceb), and
+  with it a scratch run of the round reached 47.5 ps for lane 0 (lane 1
+  70.1 ps, lane 2 36.4 ps; the repair's own estimate). The ECO round and
+  the later stages have not run to the end on it.
 
 The revision B figures in the table below are those of the previous RTL
 (rtl/ of commit c47dd76), built and signed off at commit aad04fe, whose
@@ -63,8 +84,9 @@ SIGNOFF PASS (runs/release-1.0.rst): run `base-release-2` (29 passed) and run
 Open (Status below, each in signoff/pending where it is a target): the
 layout and sign-off of revision B on this RTL, and with it skew within a
 lane and port-register skew on revision B (the base meets the
-specification's 30 ps for both); and the wall time of a clean-checkout
-`make signoff`.
+specification's 30 ps for both); the base's layout and sign-off with the
+current flow beyond its global route; and the wall time of a
+clean-checkout `make signoff`.
 
 RTL: changed at commits ce5a1e2 (the P2M launch and the two crossings) and
 d61e2d4 (the configuration crossing's final flag, off the clock gate, for
@@ -145,7 +167,8 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 - Test command (what CI runs): `make ci`
 - Flow: `make final VARIANT=base` (or `revb`) runs synthesis, floorplan,
-  power grid, placement, clock tree, global and detailed route, the ECO round
+  power grid, placement, clock tree (whose buffers then move to their
+  loads, flow/clock_recentre.tcl), global and detailed route, the ECO round
   on extracted parasitics (clock skew, clock-pin slew, design repair,
   repeaters on long wires, setup and hold repair, hold to a wider margin
   across leaf clock nets, then every wire routed
@@ -376,18 +399,28 @@ previous RTL, rtl/ of commit c47dd76, unless it names this RTL):
 
 Open (each target stands in signoff/pending):
 
-- Layout and sign-off of revision B on the current RTL. Its global route
-  has no overflow (run `revb-repair-grt`), and its detailed route and ECO
-  round end with 0 routing violations (run `revb-repair-route`). After the
-  ECO round and the threshold swaps, hold misses by 59.8 ps at SS, 72.3 at
-  TT and 80.7 at FF in lane 0's factor unit, whose registers' routed clock
-  arrives up to 119 ps later than the repair's estimate; lane 0 spreads
-  176 ps at SS (estimate, ECO round). Lane 0's gated-clock trees fold back
-  through one column at the front-end channel's east edge (x 25.5 to
-  26.8 um), 20 to 40 um from their gates and leaves; whether their routed
-  wires detour there or the ECO round's clock estimate is short has not been
-  measured. The clock skew stage, last repairs, setup and final stages,
-  sign-off, own checks, scan shift and views have not run on it.
+- Layout and sign-off of revision B on the current RTL. Its first layout
+  (run `revb-repair-route`) routed with 0 violations, but lane 0's clock
+  tree buffers, left by the tree builder on macro edges away from their
+  registers and stacked by legalization in the front-end channel, gave
+  routed clock wires up to four times their half perimeter; its clock skew
+  stage stopped on its own setup check (SS -17.2 ps, hold -21.2 ps at FF,
+  lane 0 spread 280.9 ps at SS). With the tree buffers moved to their loads
+  (commit 9e085ea), revision B is laid out again (run `revb-recentre`):
+  global route without overflow (SS setup -13.1 ps, hold -5.8 ps at FF),
+  detailed route with 0 violations; lanes at SS on its extracted wires
+  114.6 / 109.3 / 75.1 ps before any ECO stage; the ECO round's skew
+  repair, with a leaf of its own for a register hung on a tree net (commit
+  e0ceceb), reaches 47.5 / 70.1 / 36.4 ps on its estimate. The ECO round
+  (stopped after that repair), threshold swaps, clock skew
+  stage, last repairs, setup and final stages, sign-off, own checks, scan
+  shift and views have not run on it.
+- Layout of the base with the current flow. The base's signed-off database
+  (run `repair-split`) was built before the clock tree buffers moved to
+  their loads; with that change the base is laid out through global route
+  (run `base-recentre-grt`: no overflow, SS setup +4.8 ps, hold -0.2 ps at
+  SS and -0.1 ps at FF), and its detailed route, ECO stages and sign-off
+  have not run.
 - Port-register skew (own check in scripts/check_clocks.tcl, 30 ps from the
   clock's mean arrival at every corner, the specification's budget). The
   base's final database of this RTL meets it (run `repair-split`: clk_core
