@@ -546,6 +546,9 @@ port registers, clk_core       80.8 (before: 65.5)     66.8                    5
 SRAM lead, least               133.0                   99.0                    78.9 (50 required)
 =============================  ======================  ======================  ======================
 
+The routed database's cells and SRAMs are in runs/revb_route_recentre.png, drawn by
+flow/picture.py (1600 x 860) from a DEF that ``write_def`` wrote from build/revb/5_route.odb.
+
 Lane 0's routed spread is now close to its placement estimate (112.6 ps on the clock tree
 database), where the first layout's read 160.3 ps routed against 86.4 ps estimated. The
 routed clock wire falls from 41,344 to 38,998 um (scripts/clock_wire_ratio.py). Lane 0's setup
