@@ -568,8 +568,14 @@ the base's routed database has no register on such a net. The repair now gives s
 a BUFx2 leaf of its own on that net (commit e0ceceb). The ECO round of that commit, run on this
 database in a scratch folder and stopped by hand in its route of every wire, moved that one register and
 took lane 0 to 47.5 ps (lanes 1 and 2 unchanged at 70.1 and 36.4 ps). Lane 1's latest leaves
-are its bank controller's response clock leaves (497.9 to 502.5 ps); why lane 1 spreads more
-than in the first layout has not been analysed. The ECO round has not run
+are its bank controller's response clock leaves (497.9 to 502.5 ps). A probe of the routed
+database (OpenROAD queries, not part of the flow) finds lane 1's response clock gate at x 163.5
+um on the ungated leaf ``clknet_leaf_47_clk_core``, whose BUFx8 driver stands at x 208.6 um
+beside lane 2's gate: four clock gates (both lanes' response gates, the configuration crossing's
+and a counter's), 66.5 um of half perimeter and 157 um of routed M4 and M5. Lane 1's response leaves arrive about 48 ps after lane 2's at SS (502 against 455 ps, late
+rising arrival on the extracted wires). The ECO round has no edit that speeds a whole gated
+tree; the clock skew stage's earlier-feed edit (a late node takes its clock from a nearby
+earlier net of the tree) has not yet run on this database. The ECO round has not run
 to its end on this database, and the stages after it have not run.
 
 Function and CI
