@@ -8,6 +8,9 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/$(VARIANT)
 KIT := build/kit
 OPENROAD := openroad -threads 4 -no_init -exit
+# The detailed router and the stages that route again run on twelve threads, the rest on four.
+# Results repeat at a fixed thread count, so it is pinned here.
+ROUTE_THREADS := 12
 YOSYS := yosys
 KLAYOUT := klayout -zz
 PYTHON_EXE ?= python3
@@ -134,12 +137,12 @@ $(BUILD)/5_grt.odb: $(BUILD)/stamps/grt.hash
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/5_grt.log | (grep -E '^grt|Error' || true)
 
 # DETAILED ROUTE
-# The router runs on eight threads, the other stages on four.
+# The router runs on ROUTE_THREADS threads, the other stages on four.
 $(BUILD)/stamps/route.hash: $(BUILD)/5_grt.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route.hash
-	openroad -threads 8 -no_init -exit flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log | (grep -E '^route|Error' || true)
+	openroad -threads $(ROUTE_THREADS) -no_init -exit flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log | (grep -E '^route|Error' || true)
 
 # ECO
 # Repair on extracted parasitics, with only the changed nets routed again.
@@ -148,7 +151,7 @@ $(BUILD)/stamps/eco.hash: $(BUILD)/5_route.odb FORCE
 
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.hash
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/5_eco_extract.log | (grep -E '^eco|Error' || true)
-	openroad -threads 8 -no_init -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco.log | (grep -E '^eco|Error' || true)
+	openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco.log | (grep -E '^eco|Error' || true)
 
 # Setup misses left by the ECO round's route, closed by threshold swaps that keep every wire.
 $(BUILD)/stamps/eco_vt.hash: $(BUILD)/5_eco.odb FORCE
@@ -165,7 +168,7 @@ $(BUILD)/stamps/eco_skew.hash: $(BUILD)/5_eco_vt.odb FORCE
 
 $(BUILD)/5_eco_skew.odb: $(BUILD)/stamps/eco_skew.hash
 	ECO_SKEW_PASS=1 ECO_SKEW_IN=$(BUILD)/5_eco_vt.odb ECO_SKEW_IN_SPEF=$(BUILD)/5_eco.spef ECO_SKEW_OUT=$(BUILD)/5_eco_skew \
-	  openroad -threads 8 -no_init -exit flow/eco_skew.tcl 2>&1 | tee $(BUILD)/logs/5_eco_skew.log | (grep -E '^eco_skew|Error' || true)
+	  openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco_skew.tcl 2>&1 | tee $(BUILD)/logs/5_eco_skew.log | (grep -E '^eco_skew|Error' || true)
 	touch $@
 
 # Last repairs on the extracted wires of the ECO round (hold, slew, clock-pin slew, listed nets),
@@ -176,7 +179,7 @@ $(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_skew.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco_vt.odb $(BUILD)/5_eco_skew.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
-	openroad -threads 8 -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)
+	openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)
 	touch $@
 
 # Last setup misses, timed as sign-off times them (one corner per session, the extraction read
