@@ -3,6 +3,8 @@
 # leaf balance after it see placement estimates only, and the routed tree spreads more than they
 # show. Here each lane's registers are compared on the routed wires themselves:
 # - a leaf above the lane's late share gets stronger buffers (its driver and the one ahead);
+# - a clock gate of one lane far from its leaf driver, with late registers, takes a nearer ungated
+#   net of the tree that leads it;
 # - an ungated leaf of a few registers that is still the lane's latest by some picoseconds is
 #   dissolved into the nearest ungated leaf that arrives in the window;
 # - a leaf whose registers arrive earlier than the lane's bound less the target window gets BUFx2
@@ -264,17 +266,6 @@ foreach line [skew_latest 12] {
   puts $skew_report [format "  late leaf %.1f ps %s %s %s" {*}$line]
 }
 
-# An edit to a net's pins leaves that net's extraction without a wire to the new pins. So the plan
-# below is drawn from the resized but otherwise unedited tree, in one pass, and the edits are made
-# after it. The edited and new clock nets then get estimated wires (estimate_clock_edits, in the
-# ECO stage), so the figures after the edits rest on estimates for those nets. The routed and
-# extracted result is judged by the own clock check. The hold repair that follows keeps a wider
-# margin for the estimates' error.
-
-# LATE SMALL LEAVES
-# An ungated leaf of a few registers that is still the latest of its lane after resizing hangs
-# on a long wire. Its registers move to the nearest ungated leaf of the same clock tree that
-# arrives within the window, and the emptied driver is removed.
 proc skew_gated {inst} {
   while {$inst ne ""} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -292,6 +283,177 @@ proc skew_root {inst} {
   return $inst
 }
 
+# CLOCK GATES ON LONG WIRES
+# The tree builder can hang clock gates of two lanes on one ungated leaf. On revision B's routed
+# database of run revb-recentre, lane 1's response gate stood 45 um from its leaf driver, beside
+# lane 2's gate, on 157 um of routed wire, and its registers came out about 45 ps after the rest
+# of lane 1, where no resize or stage can reach. A gate of one lane whose registers arrive more
+# than half the window after the lane's median, and which stands farther than the reach from its
+# driver, takes its clock from an ungated net of the same tree whose driver stands within the
+# reach: the one that brings the registers' mean nearest the lane's median, and at least the gain
+# nearer than before. Its registers keep their clock source.
+set skew_gate_reach 20.0                 ;# um from a gate's clock pin to its leaf driver
+set skew_gate_gain 5.0                   ;# ps at least, of lead and of gain towards the median
+
+proc skew_gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc skew_output_late {inst} {
+  set name "[$inst getName]/Y"
+  set late [get_property [sta::find_pin [string map {\\ {}} $name]] arrival_max_rise]
+  if {![string is double -strict $late] || $late <= 0.0 || $late > 1e6} {
+    error "eco: no clock arrival at $name"
+  }
+  return $late
+}
+
+proc skew_distance {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+}
+
+set gate_medians [skew_bounds 0.5]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || $output eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [skew_gated $driver]} {
+    continue
+  }
+  lappend leaf_drivers $output
+}
+set gate_moves {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set feed [$net getFirstOutput]
+  set driver [$feed getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [skew_gated $driver]} {
+    continue
+  }
+  set reach [skew_distance $pin $feed]
+  if {$reach <= $skew_gate_reach || [llength [$net getITerms]] < 3} {
+    continue
+  }
+  set lanes [dict create]
+  set times {}
+  foreach register [skew_gate_registers $gate] {
+    set lane ""
+    regexp {^gen_lane\[(\d+)\]\.} [string map {\\ {}} [[$register getInst] getName]] -> lane
+    dict set lanes lane$lane 1
+    lappend times [skew_late $register]
+  }
+  if {[dict size $lanes] != 1 || [dict keys $lanes] eq "lane" || [llength $times] == 0} {
+    continue
+  }
+  set lane [dict keys $lanes]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set median [dict get $gate_medians $lane]
+  if {$mean < $median + $skew_window / 2.0} {
+    continue
+  }
+  set arrival [skew_late $pin]
+  set root [skew_root $driver]
+  set best ""
+  set best_distance 0
+  set best_error 0
+  foreach output $leaf_drivers {
+    set candidate [$output getInst]
+    if {$candidate eq $driver || [skew_root $candidate] ne $root} {
+      continue
+    }
+    set distance [skew_distance $pin $output]
+    if {$distance > $skew_gate_reach || [llength [[$output getNet] getITerms]] > $cts_cluster_size} {
+      continue
+    }
+    set lead [expr {$arrival - [skew_output_late $candidate]}]
+    if {$lead < $skew_gate_gain} {
+      continue
+    }
+    set error [expr {abs($mean - $lead - $median)}]
+    if {$error > $mean - $median - $skew_gate_gain} {
+      continue
+    }
+    if {$best eq "" || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $distance < $best_distance)} {
+      set best $output
+      set best_distance $distance
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    puts $skew_report [format "  gate %s: %.1f um from its driver, %s mean %.1f ps (median %.1f), no net within %.0f um leads it" \
+      [$gate getName] $reach $lane $mean $median $skew_gate_reach]
+    continue
+  }
+  lappend gate_moves [list $pin [$best getNet] $reach $best_distance $lane $mean $median $arrival]
+}
+foreach move $gate_moves {
+  lassign $move pin target reach distance lane mean median arrival
+  set source [[$pin getNet] getName]
+  $pin disconnect
+  $pin connect $target
+  puts $skew_report [format "  gate %s: %.1f um from its driver on %s, %s mean %.1f ps (median %.1f), clock pin %.1f ps; takes %s, %.1f um away" \
+    [[$pin getInst] getName] $reach $source $lane $mean $median $arrival [$target getName] $distance]
+}
+puts $skew_report "clock gates given a nearer leaf: [llength $gate_moves]"
+if {[llength $gate_moves]} {
+  puts $skew_report "clock nets given an estimated wire: [estimate_clock_edits]"
+  report_worst_slack -max > /dev/null
+  foreach move $gate_moves {
+    lassign $move pin target reach distance lane mean
+    set times {}
+    foreach register [skew_gate_registers [$pin getInst]] {
+      lappend times [skew_late $register]
+    }
+    puts $skew_report [format "  gate %s: registers' mean %.1f ps before, %.1f after (estimated)" \
+      [[$pin getInst] getName] $mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  puts $skew_report [skew_line "after the gates moved (edited nets estimated)"]
+}
+
+# An edit to a net's pins leaves that net's extraction without a wire to the new pins. So the plan
+# below is drawn from the resized but otherwise unedited tree, in one pass, and the edits are made
+# after it. The edited and new clock nets then get estimated wires (estimate_clock_edits, in the
+# ECO stage), so the figures after the edits rest on estimates for those nets. The routed and
+# extracted result is judged by the own clock check. The hold repair that follows keeps a wider
+# margin for the estimates' error.
+
+# LATE SMALL LEAVES
+# An ungated leaf of a few registers that is still the latest of its lane after resizing hangs
+# on a long wire. Its registers move to the nearest ungated leaf of the same clock tree that
+# arrives within the window, and the emptied driver is removed.
 proc skew_sinks {inst} {
   set sinks {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
