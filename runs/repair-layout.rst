@@ -578,6 +578,68 @@ tree; the clock skew stage's earlier-feed edit (a late node takes its clock from
 earlier net of the tree) has not yet run on this database. The ECO round has not run
 to its end on this database, and the stages after it have not run.
 
+Revision B from synthesis on an empty build folder, run ``revb-gate-feed``
+------------------------------------------------------------------------
+
+The build folder of runs ``revb-recentre`` and ``repair-split`` was not on the machine when
+this run started, so revision B was laid out again by make from synthesis, at commit 5a9f985.
+That commit adds one edit to the ECO round's clock skew repair (flow/clock_skew_eco.tcl, "Clock
+gates on long wires"): a clock gate of one lane that stands more than 20 um from its leaf
+driver, on a net with other loads, and whose registers arrive more than half the 20 ps window
+after the lane's median, takes its clock from an ungated net of the same tree whose driver
+stands within 20 um of it and leads its clock pin by 5 ps at least, the one that brings the
+registers' mean nearest the median and at least 5 ps nearer than before. The router and the
+stages that route again run on twelve threads from commit 092e282.
+
+========================  ==================================================================
+Stage                     Result (``make route VARIANT=revb``, 12 threads for the router)
+========================  ==================================================================
+synthesis                 82,625 cells
+placement                 88,020 instances, worst setup +31.7 ps (placement estimate)
+clock tree                12 leaf nets split by 26 buffers, 336 of 1,518 tree buffers moved
+                          to their loads (farthest 62.9 um); SS setup +12.0 ps, hold +10.0 ps
+global route              no overflow; SS setup -13.1 ps, hold -2.4 ps at SS and -5.8 ps at FF
+detailed route            0 violations after 7 iterations, 3 h 51 min in the router,
+                          32.2 GB peak
+========================  ==================================================================
+
+Every figure through global route equals run ``revb-recentre-grt``, and the router's markers
+after each iteration (22,832, 2,789, 2,021, 76, 2, 2 and 0) and its total wire length
+(627,810 um) equal those of run ``revb-recentre``, which ran on eight threads on another
+machine. Here the iterations took 57, 69, 54, 32, 7, 2 and 11 minutes (10 to 11 cores busy in
+the long ones), 3 h 51 min in all, against 2 h 36 min for run ``revb-recentre``. Eight and
+twelve threads were not compared on one machine, so the twelve-thread setting has not been
+shown to shorten the route.
+
+The new edit was tried on this run's clock tree database before the route, with placement
+estimates in place of the extraction and the repair cut after the edit (a session outside the
+flow). It moved five gates: lane 0's two record gates, lane 1's response and product gates, and
+lane 2's setup accumulator gate. Lane 1's response gate left ``clknet_leaf_47_clk_core`` for
+``delaynet_26_clk_core``, 19.8 um away, and its registers' mean went from 493.8 to 453.7 ps
+against a lane median of 462.0 ps. Lane 0's capture gate was kept, since its only nets within
+20 um would have put its registers further from the median than before (a first version
+without that condition moved it and made lane 0's earliest register 17 ps earlier). On those
+estimates the lanes' ends hardly move (lane 1 495.8 ps latest before the edit, 499.0 after, set
+by another leaf), so the edit's worth is judged on the routed wires of the ECO round, which has
+not run on this database.
+
+The own clock check on this routed database (scripts/check_clocks.tcl, ``DB`` set to
+build/revb/5_route.odb, a session per corner, before any ECO stage) reads the same figures as
+run ``revb-recentre``:
+
+=============================  ======================  ======================  ======================
+Figure                         SS                      TT                      FF
+=============================  ======================  ======================  ======================
+lanes 0 / 1 / 2                114.6 / 109.3 / 75.1    96.2 / 88.4 / 52.5      85.4 / 76.5 / 39.9
+port registers, clk_core       80.8                    66.8                    58.8
+port registers, clk_fabric     13.4                    15.6                    17.1
+clk_core insertion, mean       391.0 (344.5 to 471.8)  284.6 (250.5 to 351.4)  224.4 (197.2 to 283.2)
+SRAM lead, least               133.0                   99.0                    78.9 (50 required)
+=============================  ======================  ======================  ======================
+
+The worst clk_core port register is ``gen_lane[1].u_lane.exp_rdata[0]`` at every corner (895
+registers). @@ECO@@
+
 Function and CI
 ---------------
 
@@ -594,6 +656,9 @@ CI dry runs (``.ci/run`` in a fresh clone, empty HOME) on this RTL:
   passes all 11 runs.
 - commit c5cc501: 9 steps passed. Mutants 30 of 30 and 20 of 20 (one of the control draw proved
   equivalent and replaced), 27 of 30 and 18 of 20 by the bench alone; coverage as before.
+- commit 5a9f985, beside revision B's detailed route: 9 steps passed (``bench``, ``coverage``
+  and ``mutants`` among the sign-off command's items; the function step took 32 minutes).
 
-Not run on this RTL: revision B's last repairs, setup stage and final stage, its sign-off, own
-checks, scan shift and views; the base's layout with the current flow beyond its global route.
+Not run on this RTL: revision B's ECO round to its end, threshold swap, clock skew stage, last
+repairs, setup stage and final stage, its sign-off, own checks on a final database, scan shift,
+four-state and views; the base's layout with the current flow beyond its global route.

@@ -54,3 +54,4 @@ revb-repair-route-skew,revb,3,eco-skew (stopped on its own setup check),82625,,5
 revb-recentre-grt,revb,3,grt,82625,88020,55.39,-13.1,,-5.8,0,not run,,,repair-layout.rst
 base-recentre-grt,base,3,grt,82625,88216,50.36,4.8,,-0.2,0,not run,,,repair-layout.rst
 revb-recentre,revb,3,route,82625,88020,55.39,,,,0,0 (router),,,repair-layout.rst
+revb-gate-feed,revb,3,route,82625,88020,55.39,-13.1,,-5.8,0,0 (router),,,repair-layout.rst
