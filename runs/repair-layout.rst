@@ -638,7 +638,26 @@ SRAM lead, least               133.0                   99.0                    7
 =============================  ======================  ======================  ======================
 
 The worst clk_core port register is ``gen_lane[1].u_lane.exp_rdata[0]`` at every corner (895
-registers). @@ECO@@
+registers). ``make eco VARIANT=revb`` was started on this database and stopped by
+hand at the end of the session, after its clock skew repair had reported (build/revb/logs/5_eco.log;
+late rising arrival at SS, the repair's own measure, edited nets estimated). On the extracted
+wires the new edit moved the same five gates as in the trial:
+
+::
+
+  gate gen_lane\[1\].u_lane.u_bank_ctrl.u_response_gate.u_icg: 45.6 um from its driver on clknet_leaf_47_clk_core, lane1 mean 500.5 ps (median 419.2), clock pin 408.2 ps; takes delaynet_26_clk_core, 19.4 um away
+  gate gen_lane\[1\].u_lane.u_bank_ctrl.u_response_gate.u_icg: registers' mean 500.5 ps before, 412.5 after (estimated)
+  after the gates moved (edited nets estimated) lane0 368.6-471.7 (103.1) lane1 387.2-464.2 (77.0) lane2 375.4-447.8 (72.4)
+  after the second pass (edited nets estimated) lane0 439.3-494.9 (55.6) lane1 424.9-467.2 (42.3) lane2 426.2-467.9 (41.7)
+
+Lane 1's upper bound fell from 502.4 to 464.2 ps, and after the stages its spread reads 42.3 ps
+on the repair's estimate, against 70.1 ps in the scratch run of commit e0ceceb on the routed
+database of run ``revb-recentre``, whose router markers, wire length and clock figures this one
+repeats. Lanes 0 and 2 read 55.6 and 41.7 ps, against 47.5 and 36.4 ps there: their latest
+registers end 20 to 23 ps above the bounds that the stages aimed at (471.7 and 447.8 ps), and
+the cause has not been traced. These are estimates of the
+ECO round before its hold repair and route. The round's route, the threshold swap and the clock
+skew stage, which judges the lanes again on extracted wires, have not run.
 
 Function and CI
 ---------------

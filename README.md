@@ -295,9 +295,12 @@ Open (each target stands in signoff/pending):
   FF (run `revb-gate-feed`).
 - The ECO round's clock-gate edit (a lane's clock gate far from its leaf
   driver takes a nearer net of the tree, commit 5a9f985), written for lane
-  1's late response gate on revision B, has been tried on placement
-  estimates only (runs/repair-layout.rst). Its effect on routed wires is
-  not known.
+  1's late response gate on revision B, has run only as far as the ECO
+  round's own estimate on the routed database of run `revb-gate-feed`
+  (runs/repair-layout.rst): lane 1's bound fell from 502.4 to 464.2 ps at
+  SS and the estimate after the stages reads 55.6 / 42.3 / 41.7 ps, with
+  lanes 0 and 2 above the 47.5 and 36.4 ps that the round read without the
+  edit. Its effect on routed wires is not known.
 - The base that make builds at this commit is not the signed-off one (see
   above); its layout with the current flow has run through global route
   only (run `base-recentre-grt`: no overflow, SS setup +4.8 ps, hold
