@@ -160,15 +160,23 @@ $(BUILD)/stamps/eco_vt.hash: $(BUILD)/5_eco.odb FORCE
 $(BUILD)/5_eco_vt.odb: $(BUILD)/stamps/eco_vt.hash
 	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_eco_vt.log | (grep -E '^eco_vt|^swap|Error' || true)
 
+# The clock skew and last-repairs stages keep the wires that their edits do not touch. When the
+# detailed router stops there on a pin without an access point (DRT-1231), flow/access_retry.py
+# lists the pin and runs the stage again, and the stage routes that cell's nets again too
+# (flow/access_nets.tcl), up to six runs in all.
+ACCESS_RETRY := python3 flow/access_retry.py --tries 6
+ACCESS_INPUTS := flow/access_retry.py flow/access_nets.tcl
+
 # Clock skew within each lane, on the extracted wires of the ECO round, with only the touched nets
 # routed again (flow/eco_skew.tcl); its runs are recorded in runs/eco-skew.rst. With nothing to
 # mend it copies its database and extraction, and the copy is touched.
 $(BUILD)/stamps/eco_skew.hash: $(BUILD)/5_eco_vt.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_skew.tcl flow/eco_fix_reroute.txt flow/eco_skew_reroute.txt flow/eco_clock_estimate.tcl flow/spef_merge.py $(ROUTE_INPUTS),$(VARIANT))
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco.spef flow/eco_skew.tcl flow/eco_fix_reroute.txt flow/eco_clock_estimate.tcl flow/spef_merge.py $(ACCESS_INPUTS) $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_skew.odb: $(BUILD)/stamps/eco_skew.hash
 	ECO_SKEW_PASS=1 ECO_SKEW_IN=$(BUILD)/5_eco_vt.odb ECO_SKEW_IN_SPEF=$(BUILD)/5_eco.spef ECO_SKEW_OUT=$(BUILD)/5_eco_skew \
-	  openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco_skew.tcl 2>&1 | tee $(BUILD)/logs/5_eco_skew.log | (grep -E '^eco_skew|Error' || true)
+	  $(ACCESS_RETRY) --list $(BUILD)/eco_skew_access.txt --log $(BUILD)/logs/5_eco_skew.log --show '^eco_skew|Error' -- \
+	  openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco_skew.tcl
 	touch $@
 
 # Last repairs on the extracted wires of the ECO round (hold, slew, clock-pin slew, listed nets),
@@ -176,10 +184,11 @@ $(BUILD)/5_eco_skew.odb: $(BUILD)/stamps/eco_skew.hash
 # nothing to mend it copies its input, and the copy keeps its input's date, so it is touched. Its
 # database is the input of the final stage.
 $(BUILD)/stamps/eco_fix.hash: $(BUILD)/5_eco_skew.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco_vt.odb $(BUILD)/5_eco_skew.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ROUTE_INPUTS),$(VARIANT))
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/5_eco_vt.odb $(BUILD)/5_eco_skew.spef flow/eco_fix.tcl flow/eco_fix_reroute.txt $(ACCESS_INPUTS) $(ROUTE_INPUTS),$(VARIANT))
 
 $(BUILD)/5_eco_fix.odb: $(BUILD)/stamps/eco_fix.hash
-	openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/5_eco_fix.log | (grep -E '^eco_fix|Error' || true)
+	$(ACCESS_RETRY) --list $(BUILD)/eco_fix_access.txt --log $(BUILD)/logs/5_eco_fix.log --show '^eco_fix|Error' -- \
+	  openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco_fix.tcl
 	touch $@
 
 # Last setup misses, timed as sign-off times them (one corner per session, the extraction read

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_route.tcl
+source flow/access_nets.tcl
 
 # LAST REPAIRS ON THE ROUTED DATABASE
 # The ECO round routes the whole design again, so a few items can still miss the sign-off limits
@@ -21,12 +22,9 @@ set fix_hold_margin 8.0                  ;# ps, reached at every corner by the h
 set fix_setup_margin 3.0                 ;# ps, kept by the hold repair
 set clock_pin_slew_limit 60.0            ;# ps at TT, the specification's limit at a register clock pin
 set fix_slew_buffer BUFx4_ASAP7_75t_L
-# Router iterations, counted from 0 to this number, as many as the main route allows. Runs 1 to 5
-# of this stage had the clock tree's non-default rule on every net while routing: the router's
-# rule check then marked about 1,400 spacing markers over the whole die on wires that did not
-# change, its iterations ripped up nets beside them, and it stopped with DRT-1231 (no access point)
-# on untouched pins; run 5 stopped after iteration 1 and left 22 markers on its own nets. The rule
-# is now set aside on the nets that keep their wires while the router runs (see ROUTE).
+# Router iterations, counted from 0 to this number, as many as the main route allows. The clock
+# tree's non-default rule is set aside on the nets that keep their wires while the router runs
+# (see ROUTE).
 set fix_route_iterations $route_iterations
 set fix_clock_buffer BUFx12_ASAP7_75t_L
 
@@ -430,9 +428,9 @@ foreach inst [$block getInsts] {
 }
 # The cells beside a new or moved cell (within one site pitch of rows above and below, and 1 um
 # to each side) get new pin access points once it stands there, and a kept wire that reaches an
-# old one stops the router with DRT-1231 (a pin without access point): in this stage's first run
-# on revision B, rec_data[15]'s scan enable pin did so after 26 minutes. Their nets lose their
-# wires too.
+# old one stops the router with DRT-1231 (a pin without access point). Their nets lose their
+# wires too, and so does every signal net of a cell at whose pin an earlier run of this stage on
+# the same input stopped the router with DRT-1231 (flow/access_retry.py, flow/access_nets.tcl).
 set near_margin_x [expr {1 * $dbu}]
 set near_margin_y [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? $dbu : [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set boxes {}
@@ -457,6 +455,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $fix_report "cells beside a new or moved cell: [dict size $beside]"
+set access_nets [access_list_nets $block $build/eco_fix_access.txt eco_fix]
+puts $fix_report "nets of cells at pins without an access point: [llength $access_nets]"
+lappend reroute {*}$access_nets
 set redo {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_route.tcl
+source flow/access_nets.tcl
 
 # CLOCK SKEW WITHIN A LANE, ON THE ROUTED TREE
 # The ECO round balances each lane's leaves on estimated wires for the clock nets it edits, and its
@@ -413,9 +414,8 @@ foreach net [$block getNets] {
 }
 
 # The incremental global route starts before any edit, so that it gives guides to every net made
-# or changed below. Started after the edits, as in this stage's first run on revision B, it gave
-# none to the nets of new cells that legalization left where they stood, and seven such nets
-# (three from a delay stage to its leaf driver, four from a hold buffer) stayed without wires.
+# or changed below: started after the edits, it gives none to the nets of new cells that
+# legalization leaves where they stand, and those nets get no wire.
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 global_route -start_incremental
 
@@ -1497,27 +1497,27 @@ foreach inst [$block getInsts] {
   }
 }
 # The nets listed for this revision in flow/eco_fix_reroute.txt (the last-repairs stage's list)
-# and flow/eco_skew_reroute.txt lose their wires too. They are nets at whose pins the router
-# stopped with DRT-1231 while their kept wires stood.
+# lose their wires too, and so does every signal net of a cell at whose pin an earlier run of this
+# stage on the same input stopped the router with DRT-1231 (flow/access_nets.tcl).
 set reroute {}
-foreach list {flow/eco_fix_reroute.txt flow/eco_skew_reroute.txt} {
-  set file [open $list]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+(\S+)\s+\S} $line -> variant name]} {
-      error "eco_skew: unread line of $list: '$line'"
-    }
-    if {$variant eq $::env(VARIANT)} {
-      if {[$block findNet $name] eq "NULL"} {
-        error "eco_skew: net $name of $list not found"
-      }
-      lappend reroute $name
-    }
+set file [open flow/eco_fix_reroute.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  close $file
+  if {![regexp {^(\S+)\s+(\S+)\s+\S} $line -> variant name]} {
+    error "eco_skew: unread line of flow/eco_fix_reroute.txt: '$line'"
+  }
+  if {$variant eq $::env(VARIANT)} {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco_skew: net $name of flow/eco_fix_reroute.txt not found"
+    }
+    lappend reroute $name
+  }
 }
+close $file
+set access_nets [access_list_nets $block $build/eco_skew_access.txt eco_skew]
+lappend reroute {*}$access_nets
 set redo {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -1542,7 +1542,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts $skew_report "changed_cells $changed_insts cells_beside [dict size $beside] listed_nets [llength $reroute] nets_routed_again [llength $redo]"
+puts $skew_report "changed_cells $changed_insts cells_beside [dict size $beside] listed_nets [llength $reroute] (of cells at pins without an access point [llength $access_nets]) nets_routed_again [llength $redo]"
 flush $skew_report
 check_sources "before the route"
 
@@ -1557,10 +1557,9 @@ if {[info exists ::env(ECO_SKEW_STOP)] && $::env(ECO_SKEW_STOP) eq "1"} {
 # The clock tree's non-default rule is set aside on the nets that keep their wires while the router
 # runs, and put back before the database is written, as in the last-repairs stage (read back from
 # disk, their kept wires show the router's rule check spacing markers against the rule). The clock
-# nets routed again are routed without it and keep none: the first run of this stage routed 30
-# of them with the rule, and the router stopped in its iteration 0 with DRT-1231 (no access
-# point) at rec_data[15]$_DFF_P_/SE, far from every edit, as the last-repairs stage did in its
-# runs with the rule on.
+# nets routed again are routed without it and keep none: routed with it, they stopped the router
+# with DRT-1231 (no access point) at an untouched pin. Any other stop with DRT-1231 is handled by
+# flow/access_retry.py, which runs the stage again with that pin's cell listed.
 global_route -end_incremental -congestion_report_file $reports/eco_skew_congestion_$pass.rpt
 set ndr_kept [dict create]
 set ndr_dropped 0

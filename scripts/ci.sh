@@ -29,6 +29,7 @@ step constants python3 model/gen_constants.py --check
 step cases python3 tests/gen_cases.py --check
 step model python3 model/check_model.py
 step spef_merge python3 tests/spef_merge/check.py
+step access_retry python3 tests/access_retry/check.py
 step cdc make cdc-test
 
 # FUNCTION, BESIDE THE FLOW
@@ -40,6 +41,7 @@ function_pid=$!
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow VARIANT=base
 step early signoff run signoff/fmm_engine.toml --early build/base/3_gplace.odb --out build/ci/early
+step access_nets env DB=build/base/3_gplace.odb openroad -threads 1 -no_init -exit tests/access_retry/access_nets.tcl
 
 step revb_config signoff run signoff/fmm_engine_revb.toml --only lock,design --out build/ci/revb
 
