@@ -166,6 +166,18 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   every register's clock source before and after its edits and stops on any
   difference. It writes build/VARIANT/5_eco_skew.odb and its extraction,
   which the last-repairs stage reads.
+- Pins without an access point: the clock skew and last-repairs stages keep
+  every wire that their edits do not touch, and the detailed router can
+  stop there with DRT-1231 at an untouched pin. make runs both stages
+  through flow/access_retry.py, which then lists the pin in
+  build/VARIANT/eco_skew_access.txt (or eco_fix_access.txt) and runs the
+  stage again; the stage routes every signal net of each listed cell again
+  too (flow/access_nets.tcl). The driver stops after six runs, on a pin that
+  comes back, on an unread DRT-1231 line and on any other error, and keeps
+  each failed run's log as LOG.tryN. Its checks, `python3
+  tests/access_retry/check.py` (a stand-in stage) and
+  tests/access_retry/access_nets.tcl (the list reader on the placed base
+  database), run in CI.
 - Last repairs: `make eco-fix VARIANT=...` runs flow/eco_fix.tcl on the clock
   skew stage's database and extraction. It finds hold below 0 ps, slew over
   the limit and register clock-pin slew over 60 ps at TT, mends them with
@@ -225,7 +237,7 @@ committed files.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking testbench and its bit-exact reference |
 | model/ | reference model, range analysis, error bounds, constant generator |
-| tests/ | golden cases written by the model, the crossing testbench, the lane testbench (not run by any target) |
+| tests/ | golden cases written by the model, the crossing testbench, the lane testbench (not run by any target), checks of the SPEF merge and of the stage driver for pins without an access point |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, final and view scripts; flow/previous_layout/ holds the reroute lists of the previous layouts, read by the stages at commit aad04fe |
 | scripts/ | own measurements (floorplan, scan, Vt, clocks, pins), simulation scripts, pin tables, IR map |
