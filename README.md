@@ -10,25 +10,31 @@ ASAP7 at 800 MHz with our own Yosys and OpenROAD scripts, flat, in two
 outlines from one frozen netlist: the base revision and revision B (a north
 edge 7.92 um lower, at 55% starting utilization).
 
-<img src="runs/base_final_split.png" width="420" alt="Base revision, final database of run repair-split, this RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
+<img src="runs/base_final_access_retry.png" width="420" alt="Base revision, final database of run base-access-retry, this RTL"> <img src="runs/revb_routed.png" width="420" alt="Revision B, final database of run revb-skew-chain, previous RTL">
 
-Base revision (left, run `repair-split`, this RTL) and revision B (right,
+Base revision (left, run `base-access-retry`, this RTL) and revision B (right,
 run `revb-skew-chain`, the previous RTL): cells and SRAMs of each final
 database (drawn by the final stage, flow/picture.py).
 
-**The base revision is signed off on the current RTL. Revision B is not.**
+**The base revision is signed off on the current RTL (SIGNOFF PASS) but
+misses two clock targets of the specification. Revision B is not signed off
+on the current RTL.**
 
-- Base revision: the final database of run `repair-split` ends in SIGNOFF
-  PASS (28 items passed, setup +39.1 ps at SS, hold +1.7 ps at FF), and the
-  own checks, scan shift, four-state and the hand-off views pass on it
-  (runs/repair-layout.rst). It was built with the flow of commit b78ac62.
-  `make signoff VARIANT=base` at commit 7468109 (that flow, with the pending
-  list of its passing sign-off run) is the command that builds it; it has
-  not been run as one command from a clean checkout. At the current commit
-  the clock tree stage moves tree buffers to their loads and the ECO round
-  has two more clock edits, so `make final VARIANT=base` here builds
-  another layout, which has been taken through global route only (run
-  `base-recentre-grt`) and is not signed off.
+- Base revision: `make signoff VARIANT=base` at commit 69f2d5f (the flow of
+  commit 16a30b0; later commits change no flow file) built the final
+  database from synthesis through every stage and ran every step to its end
+  (run `base-access-retry`, runs/access-retry.rst). The sign-off command
+  ends in SIGNOFF PASS (28 items passed, setup +37.0 ps at SS, hold +0.7 ps
+  at FF), and scan shift, four-state and the hand-off views pass on it. The
+  own clock checks fail, so the target exits with an error: skew within a
+  lane reads 80.4 / 35.4 / 34.5 ps at SS (lanes 0 / 1 / 2) and port
+  registers on clk_core 48.3 ps from the mean at SS, against 30 ps for
+  both. Both are listed misses (signoff/pending). The clock skew stage
+  stopped twice on a pin without an access point (DRT-1231) and passed on
+  its third run with both pins' cells listed.
+- An earlier base database of this RTL (run `repair-split`, the flow of
+  commit b78ac62, signed off at commit 7468109) met both clock targets;
+  make at the current commit does not build it.
 - Revision B: its delivered final database, GDS, netlist and views are of
   the previous RTL (rtl/ of commit c47dd76), laid out and signed off at
   commit aad04fe (run `revb-skew-chain`). That RTL has both faults listed
@@ -40,7 +46,8 @@ database (drawn by the final stage, flow/picture.py).
   run `revb-recentre`. The ECO round, the
   threshold swap, the clock skew stage, the last repairs, the setup stage,
   fill and GDS, the sign-off, the own checks, scan shift, four-state and
-  the views have not run on it.
+  the views have not run on it. At commit 16a30b0 revision B was laid out
+  again through global route only (SS setup -62.9 ps, runs/access-retry.rst).
 
 The RTL changed after the freeze (commit c47dd76) at commits ce5a1e2 and
 d61e2d4 to mend two faults, each caught by a test that fails on the
@@ -63,11 +70,9 @@ release bars.
 
 ## Targets and results
 
-Base figures come from run `repair-split` on this RTL (runs/repair-layout.rst, runs/runs.csv,
-runs/signoff.csv): its final database, built with the flow of commit b78ac62 from the routed
-database of run `repair-layout` through the ECO round, the threshold swap, the clock skew stage,
-the last repairs, the setup stage, fill and GDS, then `signoff run --record` (SIGNOFF PASS, the
-second run at commit 7468109) and the own checks.
+Base figures come from run `base-access-retry` on this RTL (runs/access-retry.rst, runs/runs.csv,
+runs/signoff.csv): the final database that `make signoff VARIANT=base` built at commit 69f2d5f
+from synthesis through every stage, its `signoff run --record` (SIGNOFF PASS) and the own checks.
 Revision B has no final database of this RTL. Its column gives the previous RTL's final database
 (run `revb-skew-chain` at commit aad04fe, runs/skew-chain.rst) unless a row names another run or
 database; rows marked with an older run were not measured again on that database. Coverage and mutants of the base come from its sign-off run.
@@ -75,30 +80,30 @@ Figures on paths that touch an SRAM rest on its typical-only view and are
 estimates, as are power and IR drop (SRAM power from the specification's
 figures).
 
-| Target | Required | Base (run `repair-split`, this RTL) | Revision B (run `revb-skew-chain`, previous RTL) | Source |
+| Target | Required | Base (run `base-access-retry`, this RTL) | Revision B (run `revb-skew-chain`, previous RTL) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +39.1 ps (lane 2, u_mac.tag[28] to potentials[151]), passes; +202.1 TT, +260.7 FF ps | +10.0 ps, passes | signoff `slack` |
-| Hold at FF, TT and SS | no violation | +1.7 FF, +8.0 TT, +9.5 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
-| Shift mode, 100 MHz | no violation | setup +729.8 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.3119 ns worst at SS (limit 0.32), capacitance 16.22 fF at FF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
-| Clock-pin slew at TT | at most 60 ps | 55.4 ps worst, passes | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
-| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | 28.9 SS, 27.1 TT, 26.4 FF ps clk_core (record_accepted, 892 registers), 6.1, 7.4, 7.9 ps clk_fabric; passes (the sign-off command's `clocks` reads the same) | open, no final database of this RTL. Previous RTL, final database of run `revb-signoff`: 55.0 ps clk_core, 16.8 ps clk_fabric at SS (signoff `clocks`). This RTL, routed database of run `revb-gate-feed` before the ECO stages: clk_core 80.8 SS, 66.8 TT, 58.8 FF ps, clk_fabric 13.4, 15.6, 17.1 ps | own `check_clocks.tcl`, signoff `clocks` |
-| Skew within a lane | 30 ps | 27.1 / 24.6 / 29.9 ps SS, 26.6 / 24.7 / 22.6 TT, 27.6 / 25.6 / 21.4 FF (lanes 0 / 1 / 2); passes | open, no final database of this RTL. Previous RTL, final database of run `revb-skew-chain`: 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2). This RTL, routed database of run `revb-gate-feed` before the ECO stages: 114.6 / 109.3 / 75.1 ps SS, 96.2 / 88.4 / 52.5 TT, 85.4 / 76.5 / 39.9 FF | own `check_clocks.tcl` |
-| SRAM clock lead at FF | at least 50 ps | 86.6 ps least (lane 2), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
-| Clock insertion, clk_core | about 300 ps | 432.6 ps mean at SS (356.7 to 461.5), 315.0 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
-| Static IR drop | 2% per rail | 1.24% VDD, 1.31% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
-| Power | reported | 86.50 mW at TT | 87.03 mW at TT | signoff `power` |
-| Detailed route | no violation | 0 violations in the ECO round's route of every wire (1 h 57 min, 38.6 GB peak, run `repair-layout`), in the clock skew stage's route of 1,398 nets (30 min, 35.8 GB) and in the last repairs' route of 71 nets (22 min, 32.9 GB) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
+| Core clock, setup at SS | 800 MHz, 0.63 V, 100 C, 5% OCV | +37.0 ps (core_rst_n register to the output pot_valid; register to register +47.7 ps), passes; +153.2 TT, +217.3 FF ps | +10.0 ps, passes | signoff `slack` |
+| Hold at FF, TT and SS | no violation | +0.7 FF, +4.4 TT, +4.3 SS ps, passes | +4.3 FF, +9.2 TT, +2.0 SS ps, passes | signoff `slack` |
+| Shift mode, 100 MHz | no violation | setup +714.1 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.2955 ns worst at SS (limit 0.32), capacitance 16.7 fF at FF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
+| Clock-pin slew at TT | at most 60 ps | 47.6 ps worst, passes | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
+| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | **miss**: 48.3 SS, 48.1 TT, 49.5 FF ps clk_core (892 registers; u_core_reset.delay_stage[0] at SS), 3.5, 6.8, 7.8 ps clk_fabric (the sign-off command's `clocks` reads the same against its own 62.5 ps bar); run `repair-split` met it | open, no final database of this RTL. Previous RTL, final database of run `revb-signoff`: 55.0 ps clk_core, 16.8 ps clk_fabric at SS (signoff `clocks`). This RTL, routed database of run `revb-gate-feed` before the ECO stages: clk_core 80.8 SS, 66.8 TT, 58.8 FF ps, clk_fabric 13.4, 15.6, 17.1 ps | own `check_clocks.tcl`, signoff `clocks` |
+| Skew within a lane | 30 ps | **miss**: 80.4 / 35.4 / 34.5 ps SS, 61.0 / 38.5 / 39.5 TT, 59.6 / 41.1 / 43.0 FF (lanes 0 / 1 / 2); run `repair-split` met it | open, no final database of this RTL. Previous RTL, final database of run `revb-skew-chain`: 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2). This RTL, routed database of run `revb-gate-feed` before the ECO stages: 114.6 / 109.3 / 75.1 ps SS, 96.2 / 88.4 / 52.5 TT, 85.4 / 76.5 / 39.9 FF | own `check_clocks.tcl` |
+| SRAM clock lead at FF | at least 50 ps | 99.9 ps least (lane 2), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
+| Clock insertion, clk_core | about 300 ps | 454.1 ps mean at SS (379.6 to 517.0), 329.5 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
+| Static IR drop | 2% per rail | 1.25% VDD, 1.27% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
+| Power | reported | 86.56 mW at TT | 87.03 mW at TT | signoff `power` |
+| Detailed route | no violation | 0 violations in the ECO round's route of every wire (1 h 24 min in the router, 40.4 GB peak), in the clock skew stage's route of 1,026 nets (third run, 24 min) and in the last repairs' route of 20 nets (22 min) | 0 in the clock skew stage's route of 1,043 nets (23 min, 35.0 GB peak) and 0 after 3 iterations of the last-repairs stage (33 nets, 21 min, 32.4 GB peak) | 5_eco_skew and 5_eco_fix logs |
 | DRC, LVS, routing, antennas | clean | DRC, LVS, grid and routing pass; the kit has no antenna rules | the same | signoff |
 | Equivalence, RTL match, gate-level bench | pass | equivalence, the RTL match and the gate-level bench pass | equivalence against the base synthesized netlist and the gate-level bench pass | signoff `equiv`, `gatesim` |
 | Frozen base layout, pins | revision B keeps west, east and south pins, north pins keep order and x | - | 0 changes beyond the 10 north pins; own pin check passes (north edge 7.920 um lower) | signoff `frozen`, own `check_pins.tcl` |
 | Lane throughput, P2M and M2P | 90 cycles or less | 90.0 and 90.0 | 90 and 90 | bench `workload` |
 | Lanes | 3 to 5 | 3 | 3 (same netlist) | synthesis count |
-| Instances as placed | about 90,000 to 100,000 (corrected plan) | 94,313 in the final database (taps, fill and SRAMs aside); 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
+| Instances as placed | about 90,000 to 100,000 (corrected plan) | 94,944 in the final database (taps, fill and SRAMs aside); 88,216 at placement, before the tree | 93,756 in the final database; this RTL: 88,020 at placement | place_cells report, own `check_vt.tcl` |
 | SRAMs | 14 at three lanes | 14 | 14 | netlist |
 | Starting utilization | 50% base, 55% revision B | 50.36% in the outline fixed at RTL freeze | this RTL: 55.39% (previous RTL 54.99%) | floorplan log, own `check_floorplan.tcl` |
 | Outline | die at most 35,704 um2 (base, locked at RTL freeze); revision B goal 33,604.5 um2 | 35,703.9 um2, the outline fixed at RTL freeze (flow/settings.tcl) | 33,604.4 um2 (265.086 x 126.768 um) | floorplan log, signoff `goals` |
-| SLVT share | at most 28% of instances | 20.41%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
+| SLVT share | at most 28% of instances | 20.28%, none in the clock tree or the flip-flops | 19.86%, the same | own `check_vt.tcl` |
 | Coverage | 90% of lines and branches | 99.822% of lines, 99.747% of branches (sign-off run) | the same RTL and bench: as the base | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (one of the control draw proved equivalent and replaced); the bench alone 90.0% of each, which binds at a release (sign-off run) | the same RTL and bench: as the base | signoff `mutants` |
 | Scan shift, every chain | passes | 16 chains, 11,741 flops, 1,540 shift cycles on the final netlist, pass | 16 chains on the previous RTL's final netlist, pass | own `scan_shift.sh` |
@@ -205,12 +210,13 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   configuration signoff/fmm_engine_revb.toml) rebuilds everything and runs
   `signoff` with `--record`, the own measurements (`make own-checks`), the
   scan shift simulation (`make scan-sim`), the four-state simulation
-  (`make four-state`) and the hand-off views, and stays out of CI. It has
-  not been run as one command from a clean checkout. The stage times of the
-  runs behind the final databases add up to about six to seven hours a
-  revision (synthesis to global route about 45 minutes, detailed route two
-  to three hours, ECO round about two hours, clock skew stage and last
-  repairs about 40 minutes each, then the sign-off part, about an hour).
+  (`make four-state`) and the hand-off views, and stays out of CI. For the
+  base it has run as one command at commit 69f2d5f on a build folder that
+  held synthesis to detailed route of the same flow (run
+  `base-access-retry`): ECO round to views took four hours (ECO round 1 h
+  37 min, clock skew stage 59 min in three runs, last repairs 22 min,
+  sign-off command 43 min); synthesis to detailed route took about 1 h 55 min
+  on the same machine. It has not been run for revision B at this commit.
   The target exits with an error if any step failed, after every step has
   run.
 - Release: `make release VARIANT=base` (or `revb`) runs the sign-off command
@@ -257,20 +263,21 @@ Closed:
 - RTL at full size, `LANES` = 3, frozen at commit c47dd76 and changed at
   commits ce5a1e2 and d61e2d4 for the two faults above.
 - Testbench written from the specification (16 runs). On the base's
-  sign-off run of this RTL (run `repair-split`) coverage reads 99.822% of
+  sign-off run of this RTL (run `base-access-retry`) coverage reads 99.822% of
   lines and 99.747% of branches, and mutants 30 of 30 and 20 of 20 in
   control, 90.0% of each by the bench alone. Coverage runs in CI. Each
   serious design-review row names a run in CI or `make signoff`.
 - Constraints by mode, synthesis, scan, floorplan, power grid, placement,
   clock tree, global and detailed route, the ECO stages, fill and GDS for
-  the base revision, every route with 0 violations (run `repair-split`).
-- Base revision on this RTL: SIGNOFF PASS in run `repair-split`, among its
-  items DRC, LVS, equivalence, the RTL match, the gate-level bench,
-  crossings, clocks, electrical, IR drop 1.31% and power 86.50 mW at TT.
-  The own checks pass at SS, TT and FF (port registers within 28.9 ps of
-  the mean on clk_core, lanes within 29.9 ps, SRAM clock lead 86.6 ps at
-  FF, threshold mix 20.41% SLVT, floorplan rules), as do scan shift (16
-  chains, 11,741 flops) and four-state (9 control outputs).
+  the base revision, every route with 0 violations (run `base-access-retry`).
+- Base revision on this RTL, as `make signoff VARIANT=base` builds it at
+  this commit: SIGNOFF PASS in run `base-access-retry`, among its items
+  DRC, LVS, equivalence, the RTL match, the gate-level bench, crossings,
+  clocks, electrical, IR drop 1.27% and power 86.56 mW at TT. Of the own
+  checks the floorplan rules, threshold mix (20.28% SLVT) and SRAM clock
+  lead (99.9 ps at FF) pass, and the two clock skew targets fail (Open);
+  scan shift (16 chains, 11,741 flops) and four-state (9 control outputs)
+  pass.
 - Base hand-off views from that database (`make views VARIANT=base`):
   GDS, netlist, SPEF and Liberty at SS, TT and FF (each timing model in a
   session of its own), SDC of both modes, pin file, and a LEF abstract with
@@ -283,23 +290,30 @@ Closed:
 
 Open (each target stands in signoff/pending):
 
+- Skew within a lane and port-register skew on the base (own checks, 30
+  ps): the final database of run `base-access-retry` reads lanes 0 / 1 / 2
+  at 80.4 / 35.4 / 34.5 ps at SS, 61.0 / 38.5 / 39.5 at TT, 59.6 / 41.1 /
+  43.0 at FF, and clk_core port registers 48.3 / 48.1 / 49.5 ps from the
+  mean at SS / TT / FF. The late end is leaf clkbuf_leaf_132_clk_core_regs
+  (lane 0 and port registers, 528 to 535 ps at SS), which the clock skew
+  stage kept because the two windows disagree there.
+- The driver for pins without an access point has served one layout: the
+  clock skew stage needed three runs (two pins), and a layout that meets
+  more such pins needs more runs; it stops after six.
+
 - Revision B on the current RTL: the layout from the ECO round on, its
   sign-off in its own configuration, the own checks, scan shift,
   four-state, and views written from its final database (with the abstract
   obstructing M1 to M8).
 - Skew within a lane on revision B (own check, 30 ps in every lane at every
-  corner). The base's final database of this RTL meets it (run
-  `repair-split`: lanes 0 / 1 / 2 at 27.1 / 24.6 / 29.9 ps at SS, 26.6 /
-  24.7 / 22.6 at TT, 27.6 / 25.6 / 21.4 at FF). Revision B has no final
+  corner). Revision B has no final
   database of this RTL. Its previous RTL's final database reads 67.9 /
   34.1 / 26.7 ps at SS, 48.9 / 25.0 / 19.9 at TT and 41.7 / 22.1 / 17.0 at
   FF (run `revb-skew-chain`), and this RTL's routed database before the ECO
   stages reads 114.6 / 109.3 / 75.1 ps at SS, 96.2 / 88.4 / 52.5 at TT
   and 85.4 / 76.5 / 39.9 at FF (run `revb-gate-feed`).
 - Port-register skew on revision B (own check, every port register within
-  30 ps of its clock's mean arrival at every corner). The base's final
-  database of this RTL meets it (run `repair-split`: clk_core 28.9 / 27.1 /
-  26.4 ps at SS / TT / FF, clk_fabric 6.1 / 7.4 / 7.9 ps). Revision B has
+  30 ps of its clock's mean arrival at every corner). Revision B has
   no final database of this RTL. Its previous RTL's final database read
   55.0 ps on clk_core and 16.8 ps on clk_fabric at SS (run `revb-signoff`),
   and this RTL's routed database before the ECO stages reads clk_core
@@ -313,13 +327,10 @@ Open (each target stands in signoff/pending):
   SS and the estimate after the stages reads 55.6 / 42.3 / 41.7 ps, with
   lanes 0 and 2 above the 47.5 and 36.4 ps that the round read without the
   edit. Its effect on routed wires is not known.
-- The base that make builds at this commit is not the signed-off one (see
-  above); its layout with the current flow has run through global route
-  only (run `base-recentre-grt`: no overflow, SS setup +4.8 ps, hold
-  -0.2 ps at SS and -0.1 ps at FF).
 - The base's sign-off on the previous RTL (run `skew-chain`) once failed
   `rtl` where an `--only rtl` run on the same database passed. The run on
   this RTL passed `rtl`, and the earlier cause is not known
   (runs/skew-chain.rst).
-- `make signoff` has not been run and timed as one command from a clean
-  checkout for either revision.
+- `make signoff VARIANT=revb` has not been run at this commit, and
+  `make signoff VARIANT=base` has not been run from an empty build folder
+  (its synthesis to detailed route came from a build folder of the same flow).
