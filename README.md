@@ -22,8 +22,9 @@ on the current RTL.**
 
 - Base revision: `make signoff VARIANT=base` at commit 69f2d5f (the flow of
   commit 16a30b0; later commits change no flow file) built the final
-  database from synthesis through every stage and ran every step to its end
-  (run `base-access-retry`, runs/access-retry.rst). The sign-off command
+  database and ran every step to its end (run `base-access-retry`,
+  runs/access-retry.rst); synthesis to detailed route came from an earlier
+  make run of the same flow in the same build folder. The sign-off command
   ends in SIGNOFF PASS (28 items passed, setup +37.0 ps at SS, hold +0.7 ps
   at FF), and scan shift, four-state and the hand-off views pass on it. The
   own clock checks fail, so the target exits with an error: skew within a
