@@ -10,9 +10,9 @@
 # - a leaf whose registers arrive earlier than the lane's bound less the target window gets BUFx2
 #   stages ahead of it, placed at the highest driver whose leaves all need them, so that a clock
 #   gate's subtree is delayed as one.
-# Arrivals are the latest rising ones over the loaded corners, which is the slow corner's.
-# Registers outside the lanes are not judged; where they share a leaf with lane registers, they
-# move with it, and the timing repair after this step sees them.
+# Arrivals are the latest rising ones over the loaded corners, which is the slow corner's. The
+# clk_core registers outside the lanes form one more group, and every group is held to the window
+# below the latest lane's bound.
 
 # SETTINGS
 # Kept here rather than with the route settings, whose change would rebuild from the clock tree.
@@ -59,9 +59,31 @@ proc skew_late {iterm} {
   return $late
 }
 
-# Leaf drivers of clk_core registers, each with its registers' lanes and mean late arrival per lane.
+# GROUPS
+# Each lane is a group, and every other clk_core register belongs to the group "shared"; clk_fabric
+# registers are left out. The port budgets count from the mean arrival of every clk_core register,
+# so the shared registers are brought into the same window as the lanes.
+set skew_core_registers [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  dict set skew_core_registers [get_full_name [$pin instance]] 1
+}
+
+proc skew_group {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^gen_lane\[(\d+)\]\.} $name -> lane]} {
+    return lane$lane
+  }
+  if {[dict exists $::skew_core_registers $name]} {
+    return shared
+  }
+  return ""
+}
+
+# Leaf drivers of registers, each with the mean late arrival of its registers per group, and
+# "other" where it also clocks a register outside the groups.
 proc skew_leaves {} {
-  set leaves [dict create]
+  set times [dict create]
+  set result [dict create]
   foreach inst [$::block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
       continue
@@ -72,27 +94,16 @@ proc skew_leaves {} {
       continue
     }
     set driver [[[$net getFirstOutput] getInst] getName]
-    set lane ""
-    regexp {^gen_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane
-    if {$lane eq ""} {
-      dict set leaves $driver other 1
+    set group [skew_group $inst]
+    if {$group eq ""} {
+      dict set result $driver other 1
       continue
     }
-    dict lappend leaves $driver $lane [skew_late $pin]
+    dict lappend times [list $driver $group] [skew_late $pin]
   }
-  set result [dict create]
-  dict for {driver entries} $leaves {
-    set sums [dict create]
-    foreach {lane time} $entries {
-      if {$lane eq "other"} {
-        dict set result $driver other 1
-        continue
-      }
-      dict lappend sums $lane $time
-    }
-    dict for {lane times} $sums {
-      dict set result $driver lane$lane [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
+  dict for {key values} $times {
+    lassign $key driver group
+    dict set result $driver $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $result
 }
@@ -100,8 +111,12 @@ proc skew_leaves {} {
 proc skew_register_times {} {
   set times [dict create]
   foreach inst [$::block getInsts] {
-    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] && [regexp {^gen_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane]} {
-      dict lappend times lane$lane [skew_late [$inst findITerm CLK]]
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set group [skew_group $inst]
+    if {$group ne ""} {
+      dict lappend times $group [skew_late [$inst findITerm CLK]]
     }
   }
   return $times
@@ -178,6 +193,19 @@ proc skew_bounds {share} {
   return $bounds
 }
 
+# Every group takes the latest lane's bound, so that the lanes and the shared registers share one
+# window. A lane balanced to a bound of its own can sit tens of picoseconds from the others, and
+# its port registers as far from the clock's mean, where the port budgets count from.
+proc skew_common {bounds} {
+  set common 0.0
+  dict for {group bound} $bounds {
+    if {[string match lane* $group]} {
+      set common [expr {max($common, $bound)}]
+    }
+  }
+  return [dict map {group bound} $bounds {set common}]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set skew_stage_master [[ord::get_db] findMaster $clock_balance_buffer]
 set skew_added 0
@@ -186,7 +214,7 @@ set skew_report [open $reports/eco_clock_skew.txt w]
 puts $skew_report "lane late rising arrival at SS, earliest-latest (spread), ps"
 report_worst_slack -max > /dev/null
 puts $skew_report [skew_line before]
-set bounds [skew_bounds $skew_late_share]
+set bounds [skew_common [skew_bounds $skew_late_share]]
 if {[dict size $bounds] == 0} {
   error "eco: no lane register found for the clock skew repair"
 }
@@ -469,6 +497,9 @@ set bounds [skew_bounds $skew_bound_share]
 set moves {}
 set all_latest [skew_latest 100000]
 dict for {lane bound} $bounds {
+  if {$lane eq "shared"} {
+    continue
+  }
   # The second-latest leaf of the lane sets the bound that the latest would join.
   set latest {}
   foreach line $all_latest {
@@ -531,6 +562,7 @@ dict for {lane bound} $bounds {
   dict set bounds $lane $next
   dict unset leaves $driver
 }
+set bounds [skew_common $bounds]
 puts $skew_report "upper bounds: $bounds"
 
 # EARLY LEAVES
