@@ -447,15 +447,49 @@ foreach gate [$block getInsts] {
   }
   lappend gate_moves [list $pin [$best getNet] $reach $best_distance $lane $mean $median $arrival]
 }
+set gate_sources {}
 foreach move $gate_moves {
   lassign $move pin target reach distance lane mean median arrival
   set source [[$pin getNet] getName]
+  lappend gate_sources $source
   $pin disconnect
   $pin connect $target
   puts $skew_report [format "  gate %s: %.1f um from its driver on %s, %s mean %.1f ps (median %.1f), clock pin %.1f ps; takes %s, %.1f um away" \
     [[$pin getInst] getName] $reach $source $lane $mean $median $arrival [$target getName] $distance]
 }
 puts $skew_report "clock gates given a nearer leaf: [llength $gate_moves]"
+
+# A net whose gates all left it goes with its buffer, and so on up the tree. On revision B's
+# routed database of commit 1107fc1 every gate on delaynet_35_clk_core left it, and the wire
+# estimate of the edited nets stopped on its driver, left without a load.
+proc skew_remove_unloaded {net} {
+  set removed {}
+  while {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![regexp {^(BUF|INV)} [[[$output getInst] getMaster] getName]]} {
+      break
+    }
+    set driver [$output getInst]
+    set feed [[$driver findITerm A] getNet]
+    lappend removed [$driver getName]
+    [$driver findITerm A] disconnect
+    $output disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+  return $removed
+}
+foreach source [lsort -unique $gate_sources] {
+  set net [$block findNet $source]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set removed [skew_remove_unloaded $net]
+  if {[llength $removed]} {
+    puts $skew_report "  $source: left without a load, its drivers removed: $removed"
+  }
+}
 if {[llength $gate_moves]} {
   puts $skew_report "clock nets given an estimated wire: [estimate_clock_edits]"
   report_worst_slack -max > /dev/null
