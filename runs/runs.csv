@@ -57,3 +57,5 @@ revb-recentre,revb,3,route,82625,88020,55.39,,,,0,0 (router),,,repair-layout.rst
 revb-gate-feed,revb,3,route,82625,88020,55.39,-13.1,,-5.8,0,0 (router),,,repair-layout.rst
 base-access-retry,base,3,final,82611,94944,50.36,37.0,0.0,0.7,0,0,12424,20.28,access-retry.rst
 revb-access-retry-grt,revb,3,grt,82625,,55.39,-62.9,,-9.3,0,not run,,,access-retry.rst
+base-clean-grt,base,3,grt,82625,88216,50.36,-7.0,,-8.6,0,not run,,,clean-rebuild.rst
+revb-clean,revb,3,eco (stopped before the clock skew stage),82625,88020,55.39,39.4,,-24.8,0,0 (router),,,clean-rebuild.rst

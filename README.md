@@ -16,39 +16,39 @@ Base revision (left, run `base-access-retry`, this RTL) and revision B (right,
 run `revb-skew-chain`, the previous RTL): cells and SRAMs of each final
 database (drawn by the final stage, flow/picture.py).
 
-**The base revision is signed off on the current RTL (SIGNOFF PASS) but
+**The base revision has a signed-off database of the current RTL, which
 misses two clock targets of the specification. Revision B is not signed off
-on the current RTL.**
+on the current RTL. Since commit 1107fc1 make builds new layouts of both,
+which have not reached sign-off.**
 
-- Base revision: `make signoff VARIANT=base` at commit 69f2d5f (the flow of
-  commit 16a30b0; later commits change no flow file) built the final
-  database and ran every step to its end (run `base-access-retry`,
-  runs/access-retry.rst); synthesis to detailed route came from an earlier
-  make run of the same flow in the same build folder. The sign-off command
-  ends in SIGNOFF PASS (28 items passed, setup +37.0 ps at SS, hold +0.7 ps
+- Base revision, signed-off database: `make signoff VARIANT=base` at commit
+  69f2d5f (the flow of commit 16a30b0) built the final database and ran
+  every step (run `base-access-retry`, runs/access-retry.rst); synthesis to
+  detailed route came from an earlier make run of the same flow in the same
+  build folder. SIGNOFF PASS (28 items, setup +37.0 ps at SS, hold +0.7 ps
   at FF), and scan shift, four-state and the hand-off views pass on it. The
-  own clock checks fail, so the target exits with an error: skew within a
-  lane reads 80.4 / 35.4 / 34.5 ps at SS (lanes 0 / 1 / 2) and port
-  registers on clk_core 48.3 ps from the mean at SS, against 30 ps for
-  both. Both are listed misses (signoff/pending). The clock skew stage
-  stopped twice on a pin without an access point (DRT-1231) and passed on
-  its third run with both pins' cells listed.
-- An earlier base database of this RTL (run `repair-split`, the flow of
-  commit b78ac62, signed off at commit 7468109) met both clock targets;
-  make at the current commit does not build it.
+  own clock checks fail: skew within a lane reads 80.4 / 35.4 / 34.5 ps at
+  SS (lanes 0 / 1 / 2) and port registers on clk_core 48.3 ps from the mean
+  at SS, against 30 ps for both (signoff/pending).
+- The ECO round's clock skew repair changed at commits 1107fc1 (every lane
+  and the shared clk_core registers held to one window) and 4fbcc8a (a tree
+  net that every clock gate left goes with its buffer), so make at this
+  commit builds another base layout. From an empty build folder it has run
+  through global route only (run `base-clean-grt`, runs/clean-rebuild.rst:
+  no overflow, SS setup -7.0 ps, FF hold -8.6 ps).
 - Revision B: its delivered final database, GDS, netlist and views are of
   the previous RTL (rtl/ of commit c47dd76), laid out and signed off at
   commit aad04fe (run `revb-skew-chain`). That RTL has both faults listed
   below, and that abstract has no obstruction on M8.
-- Revision B has no final database of the current RTL. Its layout of this
-  RTL, rebuilt by make from synthesis at commit 5a9f985 (run
-  `revb-gate-feed`, runs/repair-layout.rst), has run through detailed route: 0 violations after 7 iterations, 3 h 51 min on
-  twelve threads, with the same router markers and clock figures as the route of
-  run `revb-recentre`. The ECO round, the
-  threshold swap, the clock skew stage, the last repairs, the setup stage,
-  fill and GDS, the sign-off, the own checks, scan shift, four-state and
-  the views have not run on it. At commit 16a30b0 revision B was laid out
-  again through global route only (SS setup -62.9 ps, runs/access-retry.rst).
+- Revision B on this RTL, from an empty build folder by make (run
+  `revb-clean`, runs/clean-rebuild.rst): detailed route with 0 violations
+  (1 h 36 min), the ECO round (every wire routed again, 0 violations) and
+  the threshold swap. On the ECO round's database the port registers meet
+  30 ps at every corner (clk_core 26.5 / 18.0 / 13.9 ps at SS / TT / FF),
+  and the lanes read 99.4 / 30.2 / 39.4 ps at SS. The clock skew stage, the
+  last repairs, the setup stage, fill and GDS, the sign-off, the own checks
+  on a final database, scan shift, four-state and the views have not run on
+  it.
 
 The RTL changed after the freeze (commit c47dd76) at commits ce5a1e2 and
 d61e2d4 to mend two faults, each caught by a test that fails on the
@@ -88,8 +88,8 @@ figures).
 | Shift mode, 100 MHz | no violation | setup +714.1 ps, hold as func | setup +498.2 ps, hold as func | signoff `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | slew 0.2955 ns worst at SS (limit 0.32), capacitance 16.7 fF at FF (limit 23.04), port buffers; pass | slew 0.3065 ns worst at SS, capacitance 18.46 fF worst at FF, port buffers; pass | signoff `electrical` |
 | Clock-pin slew at TT | at most 60 ps | 47.6 ps worst, passes | passes; 51.2 ps worst in run `revb-signoff`, not read again | signoff `clocks` |
-| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | **miss**: 48.3 SS, 48.1 TT, 49.5 FF ps clk_core (892 registers; u_core_reset.delay_stage[0] at SS), 3.5, 6.8, 7.8 ps clk_fabric (the sign-off command's `clocks` reads the same against its own 62.5 ps bar); run `repair-split` met it | open, no final database of this RTL. Previous RTL, final database of run `revb-signoff`: 55.0 ps clk_core, 16.8 ps clk_fabric at SS (signoff `clocks`). This RTL, routed database of run `revb-gate-feed` before the ECO stages: clk_core 80.8 SS, 66.8 TT, 58.8 FF ps, clk_fabric 13.4, 15.6, 17.1 ps | own `check_clocks.tcl`, signoff `clocks` |
-| Skew within a lane | 30 ps | **miss**: 80.4 / 35.4 / 34.5 ps SS, 61.0 / 38.5 / 39.5 TT, 59.6 / 41.1 / 43.0 FF (lanes 0 / 1 / 2); run `repair-split` met it | open, no final database of this RTL. Previous RTL, final database of run `revb-skew-chain`: 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2). This RTL, routed database of run `revb-gate-feed` before the ECO stages: 114.6 / 109.3 / 75.1 ps SS, 96.2 / 88.4 / 52.5 TT, 85.4 / 76.5 / 39.9 FF | own `check_clocks.tcl` |
+| Port-register skew | every port register within 30 ps of its clock's mean arrival, every corner | **miss**: 48.3 SS, 48.1 TT, 49.5 FF ps clk_core (892 registers; u_core_reset.delay_stage[0] at SS), 3.5, 6.8, 7.8 ps clk_fabric (the sign-off command's `clocks` reads the same against its own 62.5 ps bar); run `repair-split` met it | open, no final database of this RTL. Previous RTL, final database of run `revb-signoff`: 55.0 ps clk_core, 16.8 ps clk_fabric at SS (signoff `clocks`). This RTL, the ECO round's database of run `revb-clean` (before the clock skew stage): clk_core 26.5 SS, 18.0 TT, 13.9 FF ps, clk_fabric 13.4, 15.7, 16.9 ps | own `check_clocks.tcl`, signoff `clocks` |
+| Skew within a lane | 30 ps | **miss**: 80.4 / 35.4 / 34.5 ps SS, 61.0 / 38.5 / 39.5 TT, 59.6 / 41.1 / 43.0 FF (lanes 0 / 1 / 2); run `repair-split` met it | open, no final database of this RTL. Previous RTL, final database of run `revb-skew-chain`: 67.9 / 34.1 / 26.7 ps SS, 48.9 / 25.0 / 19.9 TT, 41.7 / 22.1 / 17.0 FF (lanes 0 / 1 / 2). This RTL, the ECO round's database of run `revb-clean` (before the clock skew stage): 99.4 / 30.2 / 39.4 ps SS, 83.1 / 25.9 / 31.2 TT, 73.9 / 23.9 / 26.4 FF | own `check_clocks.tcl` |
 | SRAM clock lead at FF | at least 50 ps | 99.9 ps least (lane 2), passes | 68.8 ps least (front end), passes | own `check_clocks.tcl` |
 | Clock insertion, clk_core | about 300 ps | 454.1 ps mean at SS (379.6 to 517.0), 329.5 at TT | 427.5 ps mean at SS (363.0 to 485.2), 308.5 at TT | own `check_clocks.tcl` |
 | Static IR drop | 2% per rail | 1.25% VDD, 1.27% VSS on the 5.4 um mesh | 1.12% VDD, 1.34% VSS | signoff `ir` |
@@ -217,7 +217,11 @@ the project's sign-off: only its SIGNOFF PASS counts as signed off.
   `base-access-retry`): ECO round to views took four hours (ECO round 1 h
   37 min, clock skew stage 59 min in three runs, last repairs 22 min,
   sign-off command 43 min); synthesis to detailed route took about 1 h 55 min
-  on the same machine. It has not been run for revision B at this commit.
+  on the same machine. At this commit it has run for neither revision: from
+  an empty build folder, revision B has run through the threshold swap and
+  the base through global route (runs/clean-rebuild.rst). Build the base's
+  synthesis (`make synth`) before starting both revisions side by side,
+  since both compute its stamp.
   The target exits with an error if any step failed, after every step has
   run.
 - Release: `make release VARIANT=base` (or `revb`) runs the sign-off command
@@ -247,7 +251,7 @@ committed files.
 | tests/ | golden cases written by the model, the crossing testbench, the lane testbench (not run by any target), checks of the SPEF merge and of the stage driver for pins without an access point |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, final and view scripts; flow/previous_layout/ holds the reroute lists of the previous layouts, read by the stages at commit aad04fe |
-| scripts/ | own measurements (floorplan, scan, Vt, clocks, pins), simulation scripts, pin tables, IR map |
+| scripts/ | own measurements (floorplan, scan, Vt, clocks, pins), simulation scripts, pin tables, IR map, a trial of the clock skew repair on placement estimates (skew_trial.tcl) |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, arithmetic, design review, integration notes |
 | runs/ | run table, run records, layout pictures |
@@ -271,8 +275,8 @@ Closed:
 - Constraints by mode, synthesis, scan, floorplan, power grid, placement,
   clock tree, global and detailed route, the ECO stages, fill and GDS for
   the base revision, every route with 0 violations (run `base-access-retry`).
-- Base revision on this RTL, as `make signoff VARIANT=base` builds it at
-  this commit: SIGNOFF PASS in run `base-access-retry`, among its items
+- Base revision on this RTL, as `make signoff VARIANT=base` built it at
+  commit 69f2d5f: SIGNOFF PASS in run `base-access-retry`, among its items
   DRC, LVS, equivalence, the RTL match, the gate-level bench, crossings,
   clocks, electrical, IR drop 1.27% and power 86.56 mW at TT. Of the own
   checks the floorplan rules, threshold mix (20.28% SLVT) and SRAM clock
@@ -302,36 +306,37 @@ Open (each target stands in signoff/pending):
   clock skew stage needed three runs (two pins), and a layout that meets
   more such pins needs more runs; it stops after six.
 
-- Revision B on the current RTL: the layout from the ECO round on, its
-  sign-off in its own configuration, the own checks, scan shift,
-  four-state, and views written from its final database (with the abstract
-  obstructing M1 to M8).
+- Revision B on the current RTL: the layout from the clock skew stage on
+  (run `revb-clean` ends after the threshold swap), its sign-off in its own
+  configuration, the own checks, scan shift, four-state, and views written
+  from its final database (with the abstract obstructing M1 to M8).
+- The base at this commit: every stage after global route, its sign-off
+  and views. The signed-off base database is that of run
+  `base-access-retry` (commit 69f2d5f).
 - Skew within a lane on revision B (own check, 30 ps in every lane at every
-  corner). Revision B has no final
-  database of this RTL. Its previous RTL's final database reads 67.9 /
+  corner). Revision B has no final database of this RTL. The ECO round's
+  database of run `revb-clean` reads 99.4 / 30.2 / 39.4 ps at SS, 83.1 /
+  25.9 / 31.2 at TT and 73.9 / 23.9 / 26.4 at FF; lane 0's registers came
+  out of the round's route up to 35 ps later than its repair estimated, and
+  the cause is not traced. The previous RTL's final database read 67.9 /
   34.1 / 26.7 ps at SS, 48.9 / 25.0 / 19.9 at TT and 41.7 / 22.1 / 17.0 at
-  FF (run `revb-skew-chain`), and this RTL's routed database before the ECO
-  stages reads 114.6 / 109.3 / 75.1 ps at SS, 96.2 / 88.4 / 52.5 at TT
-  and 85.4 / 76.5 / 39.9 at FF (run `revb-gate-feed`).
-- Port-register skew on revision B (own check, every port register within
-  30 ps of its clock's mean arrival at every corner). Revision B has
-  no final database of this RTL. Its previous RTL's final database read
-  55.0 ps on clk_core and 16.8 ps on clk_fabric at SS (run `revb-signoff`),
-  and this RTL's routed database before the ECO stages reads clk_core
-  80.8 / 66.8 / 58.8 ps and clk_fabric 13.4 / 15.6 / 17.1 ps at SS / TT /
-  FF (run `revb-gate-feed`).
-- The ECO round's clock-gate edit (a lane's clock gate far from its leaf
-  driver takes a nearer net of the tree, commit 5a9f985), written for lane
-  1's late response gate on revision B, has run only as far as the ECO
-  round's own estimate on the routed database of run `revb-gate-feed`
-  (runs/repair-layout.rst): lane 1's bound fell from 502.4 to 464.2 ps at
-  SS and the estimate after the stages reads 55.6 / 42.3 / 41.7 ps, with
-  lanes 0 and 2 above the 47.5 and 36.4 ps that the round read without the
-  edit. Its effect on routed wires is not known.
+  FF (run `revb-skew-chain`).
+- Port-register skew on revision B (own check, 30 ps from the clock's mean
+  at every corner): no final database of this RTL. The ECO round's
+  database of run `revb-clean` reads clk_core 26.5 / 18.0 / 13.9 ps and
+  clk_fabric 13.4 / 15.7 / 16.9 ps at SS / TT / FF; the previous RTL's
+  final database read 55.0 ps on clk_core at SS (run `revb-signoff`).
+- The ECO round's clock skew repair brings every group's latest registers
+  about 30 ps above the bound it aims at (revision B, run `revb-clean`),
+  and the cause is not traced. Its one-window form (commit 1107fc1) was
+  compared with the per-lane form only on placement estimates
+  (scripts/skew_trial.tcl, runs/clean-rebuild.rst).
+- Global route from the same flow files gives other figures than in runs
+  `base-access-retry` and `revb-gate-feed` (base SS setup -7.0 against +4.8
+  ps, revision B -62.9 against -13.1 ps); the cause is not known.
 - The base's sign-off on the previous RTL (run `skew-chain`) once failed
   `rtl` where an `--only rtl` run on the same database passed. The run on
   this RTL passed `rtl`, and the earlier cause is not known
   (runs/skew-chain.rst).
-- `make signoff VARIANT=revb` has not been run at this commit, and
-  `make signoff VARIANT=base` has not been run from an empty build folder
-  (its synthesis to detailed route came from a build folder of the same flow).
+- `make signoff` has not been run to its end at this commit for either
+  revision, nor from an empty build folder for either.
